@@ -160,30 +160,30 @@ Register map
 Every register is 32 bits wide at a word address. Bits not listed read 0.
 Configuration registers (C) may be written only in IDLE and DONE.
 
-====== ================== ==== ========================================================================
-Offset Name               Kind Fields
-====== ================== ==== ========================================================================
-0x000  ``ID``             R    0x544D4201
-0x004  ``CTRL``           W    [0] start, [1] abort (both write 1, read 0), [8] irq_enable (read-write)
-0x008  ``STATUS``         R    [2:0] state, [4] done, [5] timeout, [6] malformed, [8] lock, [18:16] slot
-0x010  ``EPS_SHIFT``      C    [3:0] right shift of the error power
-0x014  ``SYMBOLS``        C    [3:0] symbols per slot, 0 taken as 1, reset 1
-0x018  ``MARGIN``         C    [7:0] margin, 4.4 fixed point
-0x01C  ``BIT_CAP``        C    [3:0] bit cap, reset 12
-0x020  ``THR0``           C    thresholds 0 to 3, 8 bits each, threshold t at bits 8(t mod 4)+7 to 8(t mod 4)
-0x024  ``THR1``           C    thresholds 4 to 7
-0x028  ``THR2``           C    thresholds 8 to 11
-0x02C  ``MERGE_THR``      C    [14:0] merge threshold
-0x030  ``FRAME_TIMEOUT``  C    [15:0] frame time-out in units of 4,096 ``clk`` cycles, 0 disables
-0x034  ``ZC_HOLDOFF``     C    [23:0] hold-off after an accepted edge, in ``clk`` cycles
-0x038  ``ZC_TIMEOUT``     C    [23:0] loss-of-lock time-out, in ``clk`` cycles, reset 0xFFFFFF
-0x040  ``SLOT_B0``..``B6`` C   [23:0] start of slot s+1 in ``clk`` cycles after the edge (0x040 + 4s)
-0x060  ``NOTCH0``..``7``  C    [31] enable, [26:16] last carrier, [10:0] first carrier (0x060 + 4n)
-0x080  ``DROPPED``        R    [15:0] symbols dropped in this frame, saturating
-0x084  ``ACCEPTED``       R    [15:0] symbols accumulated in this frame
-0x090  ``DIST0``..``6``   R    [14:0] summed distance between slot s and s+1 (0x090 + 4s)
-0x0B0  ``MAPS``           R    [2:0] map count, [14:8] map ends (bit s set when a map ends at slot s)
-====== ================== ==== ========================================================================
+====== =================== ==== ==============================================================================
+Offset Name                Kind Fields
+====== =================== ==== ==============================================================================
+0x000  ``ID``              R    0x544D4201
+0x004  ``CTRL``            W    [0] start, [1] abort (both write 1, read 0), [8] irq_enable (read-write)
+0x008  ``STATUS``          R    [2:0] state, [4] done, [5] timeout, [6] malformed, [8] lock, [18:16] slot
+0x010  ``EPS_SHIFT``       C    [3:0] right shift of the error power
+0x014  ``SYMBOLS``         C    [3:0] symbols per slot, 0 taken as 1, reset 1
+0x018  ``MARGIN``          C    [7:0] margin, 4.4 fixed point
+0x01C  ``BIT_CAP``         C    [3:0] bit cap, reset 12
+0x020  ``THR0``            C    thresholds 0 to 3, 8 bits each, threshold t at bits 8(t mod 4)+7 to 8(t mod 4)
+0x024  ``THR1``            C    thresholds 4 to 7
+0x028  ``THR2``            C    thresholds 8 to 11
+0x02C  ``MERGE_THR``       C    [14:0] merge threshold
+0x030  ``FRAME_TIMEOUT``   C    [15:0] frame time-out in units of 4,096 ``clk`` cycles, 0 disables
+0x034  ``ZC_HOLDOFF``      C    [23:0] hold-off after an accepted edge, in ``clk`` cycles
+0x038  ``ZC_TIMEOUT``      C    [23:0] loss-of-lock time-out, in ``clk`` cycles, reset 0xFFFFFF
+0x040  ``SLOT_B0``..``B6`` C    [23:0] start of slot s+1 in ``clk`` cycles after the edge (0x040 + 4s)
+0x060  ``NOTCH0``..``7``   C    [31] enable, [26:16] last carrier, [10:0] first carrier (0x060 + 4n)
+0x080  ``DROPPED``         R    [15:0] symbols dropped in this frame, saturating
+0x084  ``ACCEPTED``        R    [15:0] symbols accumulated in this frame
+0x090  ``DIST0``..``6``    R    [14:0] summed distance between slot s and s+1 (0x090 + 4s)
+0x0B0  ``MAPS``            R    [2:0] map count, [14:8] map ends (bit s set when a map ends at slot s)
+====== =================== ==== ==============================================================================
 
 Every other register resets to 0. Status bits 4 to 6 are cleared by CTRL.start
 and by CTRL.abort. ``ahb_irq`` is high while irq_enable is set and any of
@@ -228,7 +228,7 @@ Bit loading
 
 LOAD turns each carrier's 8 sums into loadings. The log of a sum is a 4.4
 fixed-point number: for S = 0 it is 0; otherwise n is the position of the
-leading one and the fraction is the 4 bits below it (padded with zeros when
+most significant one and the fraction is the 4 bits below it (padded with zeros when
 n < 4), so ``L = 16*n + fraction``. The loading is::
 
     b = number of t in 0..11 with L + MARGIN < THR[t]    (9-bit compare)
@@ -365,4 +365,4 @@ of carrier 2k+1 in bits 31 to 16. The loading memory holds at address
 ``8*block + 7``, carrier ``8*block + i`` at bits 4i+3 to 4i.
 
 Every read is captured by a register without an enable at the first clock edge
-after it, and a read is issued only when its data has a place downstream.
+after it, and a read starts only when its data has a place downstream.

@@ -9,7 +9,6 @@ package tmb_pkg;
   localparam int PART_CARRIERS = CARRIERS / PARTITIONS;
   localparam int PAIRS = PART_CARRIERS / 2;
   localparam int SLOTS = 8;
-  localparam int BEATS_PER_SYMBOL = PAIRS;
   localparam int LANES = 8;
   localparam int LANE_BITS = 48;
   localparam int SAMPLE_BITS = 12;
@@ -19,7 +18,6 @@ package tmb_pkg;
   localparam int THRESHOLDS = 12;
   localparam int NOTCHES = 8;
   localparam int MAPS = 4;
-  localparam int BLOCKS = PART_CARRIERS / 8;
   localparam int DIST_BITS = 13;
 
   // sequencer states

@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second review of the plan followed. Each row gives the case that failed, its
+severity, the fix now in the plan and the interface page, and the test or run
+that shows the fix holds. Testbench runs are named by their plusargs. Where
+the interface page settles a case differently from the architecture, the row
+gives the interface page's outcome.
+
+Findings of the design review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Software writes ``BIT_CAP`` in IDLE. The ``cfg_wr`` pulse reaches port
+       registers behind the closed root gate, and the frame runs on reset
+       values.
+     - Serious
+     - The ``cfg_*`` port registers, the shadow registers and the gate's
+       enable register are on the ungated side of the root gate.
+     - ``test=ahb``: every partition register is written in IDLE and its
+       effect is checked through a frame in all four partitions.
+   * - DR-2
+     - With the root gates open from CTRL.start, all four partition trees run
+       through the whole of SOUND (about 1,150,000 cycles at 50 Hz) with no
+       traffic, and idle power cannot stay within 15% of full load. A frame
+       whose slots never fill stays in SOUND.
+     - Serious
+     - The input stage opens the gate on an accepted beat and closes it 16
+       cycles after the last one. A second input register lets the gate open
+       ahead of the samples (bank write in cycle 7). CTRL.abort works in every
+       state, and a frame time-out ends SOUND.
+     - Idle-power script, in IDLE and in SOUND with no beats. ``test=idle``.
+       Abort and time-out as in SR-1 and SR-3.
+   * - DR-3
+     - A two-stage synchronizer on ``hresetn`` holds the slave in reset for two
+       cycles with ``ahb_hreadyout`` high, so a NONSEQ write in that window
+       completes OKAY without effect.
+     - Serious
+     - ``hresetn`` resets the AHB domain directly and its release is timed for
+       recovery and removal from the port. Only the core-in-reset state is
+       synchronized into ``hclk``.
+     - ``test=reset_ahb``, ``test=reset_core`` and ``test=reset_both``, each
+       with an access in the first cycle after the release. Sign-off
+       ``slack`` (recovery and removal).
+   * - DR-4
+     - Yosys ties SCE of its inserted clock gates low, so a gate whose enable
+       comes from shifting flops stays shut in shift and the chain returns
+       stale bits.
+     - Serious
+     - Synthesis names the gate cell ``sg13g2_slgcp_1``, the scan step joins
+       every SCE to ``scan_en`` before stitching, and the CI scan check fails
+       on any SCE elsewhere.
+     - Scan shift simulation through all 19 chains on the final netlist.
+       ``scripts/check_floorplan`` shown to fail once on a netlist with one
+       SCE tied low, recorded in ``runs/``.
+   * - DR-5
+     - Rotated by 90 degrees, the SRAMs' Metal4 supply bars run parallel to
+       Metal5. No Metal5 strap crosses them, no via can be placed, and the
+       macros check fails.
+     - Serious
+     - TopMetal1 straps cross the macro columns with stacked vias to the bars,
+       with at least one VDD strap inside the ``VDD!`` band of every macro.
+       Metal5 serves the standard cells.
+     - ``signoff run`` on ``tmb_part``: ``macros``, ``grid`` and ``ir``.
+   * - DR-6
+     - The sky130 model drives its read data to X after every clock edge, and
+       IHP's holds it. A read data register that loads one cycle late under
+       back-pressure works only on IHP.
+     - Moderate
+     - Every read is captured by a register without an enable at the first
+       edge after it, and a read starts only when its data has a place
+       downstream.
+     - ``test=backpressure`` on both memory mappings, with identical cycle
+       counts.
+   * - DR-7
+     - A symbol cut short and followed one or two beats later by a start of
+       symbol reads a word before its write-back lands, or reads and writes
+       one address in the same cycle.
+     - Moderate
+     - Beats before a start of symbol are discarded. A short symbol, a missing
+       end or a start inside a symbol makes the symbol malformed, which stops
+       accumulation and ends the frame in DONE with STATUS.malformed.
+       ``eq_ready`` stays high, which replaces the architecture's padding with
+       ``eq_ready`` low.
+     - ``test=malformed``: early end, missing end and start inside a symbol,
+       each checked against the model.
+   * - DR-8
+     - The 417 um loading memory did not fit the 410 um channel, stacking it
+       above the columns left 2.7 um for margin, keep-out and pins, and the
+       54% figure ignored the 17.5 um core margin.
+     - Moderate
+     - The loading memory is rotated (191.34 um wide) at the north end of the
+       channel, and the outlines are derived from the core with its margin
+       (905 x 1,565 um per partition, 3,750 x 1,875 um for the top).
+     - ``scripts/check_floorplan`` in CI (utilization, keep-outs, channels,
+       macro orientation). Sign-off ``placement`` and ``macros``.
+   * - DR-9
+     - At one carrier per cycle a symbol takes 512 cycles, and the locked goal
+       of 256 cycles per symbol fails.
+     - Moderate
+     - ``CARRIERS_PER_CYCLE`` stays at 2. At 1 the interface's rule for
+       ``eq_ready`` would also break.
+     - Cell count of the first synthesis, recorded in ``runs/``. Sign-off
+       ``goals`` (``bench_symbol_cycles`` from ``test=workload``).
+
+Minor points adopted
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M-1
+     - Read in plain address order, the slots of one carrier arrive far apart
+       and the distance unit cannot compare them.
+     - Minor
+     - LOAD alternates the bank addresses of pair k and 256+k, so all 8 slots
+       of a carrier pair arrive in two cycles.
+     - ``test=merge`` (``DIST`` and ``MAPS`` against the model) and
+       ``test=workload``.
+   * - M-2
+     - The root gate could close while a partition still had a transfer
+       pending.
+     - Minor
+     - EMIT ends only after the last transfer has been accepted. SR-2 moved
+       this point to the top port.
+     - ``test=backpressure``.
+   * - M-3
+     - ``tmo_ready`` is registered in the partition, so a partition sends one
+       more transfer after the collector drops ready.
+     - Minor
+     - The collector keeps two skid entries for each partition.
+     - ``test=backpressure``, with random stalls on ``tm_ready``.
+   * - M-4
+     - A glitch on ``zc_in`` restarts the slot timer, and a lost ``zc_in``
+       leaves the slots undefined.
+     - Minor
+     - Edges inside ``ZC_HOLDOFF`` are ignored, lock is lost after
+       ``ZC_TIMEOUT``, and symbols starting out of lock are dropped.
+     - ``test=slot_timer``.
+   * - M-5
+     - The SRAM read path was said to leave 1.3 ns, which ignored the derate
+       and the setup of the scan flop.
+     - Minor
+     - The plan gives about 1.15 ns, with the read data register at the
+       ``DOUT`` pins and the SRAM clock early.
+     - Sign-off ``slack`` on ``tmb_part`` at the slow corner.
+   * - M-6
+     - At one carrier per cycle, carriers 2k and 2k+1 read the same word in
+       consecutive cycles, so the second read sees the first half stale.
+     - Minor
+     - Each write changes only its own half through the bit mask (two bytes on
+       sky130), so the stale half is never written back.
+     - Not covered, because the design is built only at two carriers per
+       cycle.
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - CTRL.abort stopped only the top. An emit in progress resumed in the
+       next frame, and its loading-memory reads fought with accumulation.
+     - Serious
+     - A ``ctl_abort`` port clears the load, distance and emit logic of every
+       partition, with the root gate held open 8 cycles. The collector is
+       emptied except for a beat already offered on ``tm_*``, which stays
+       until accepted.
+     - ``test=abort``: abort in each state, including EMIT with a beat
+       offered and ``tm_ready`` low, then a full frame checked against the
+       model.
+   * - SR-2
+     - DONE and the interrupt came while beats were still in the collector,
+       before the MAC had received them.
+     - Serious
+     - EMIT ends when the beat with ``tm_last`` has been accepted at the top
+       port.
+     - ``test=backpressure``, with ``tm_ready`` held low around the last beat.
+   * - SR-3
+     - The frame time-out counted ``zc_in`` half cycles, so SOUND never ended
+       once ``zc_in`` stopped.
+     - Serious
+     - ``FRAME_TIMEOUT`` counts ``clk`` cycles in units of 4,096 from the
+       entry to SOUND.
+     - ``test=slot_timer``, with ``zc_in`` stopped during SOUND.
+   * - SR-4
+     - A malformed or timed-out frame went on through LOAD and EMIT and
+       overwrote the MAC's tone maps with wrong loadings.
+     - Serious
+     - The pipeline drains and the frame ends in DONE with STATUS.malformed or
+       STATUS.timeout and the interrupt. No tone map is sent.
+     - ``test=malformed`` and ``test=slot_timer``, which also check that
+       ``tm_valid`` stays low.
+   * - SR-5
+     - A symbol left at the input between frames was accepted into the wrong
+       slot of the next frame.
+     - Moderate
+     - ``eq_ready`` is high outside SOUND (except in reset) and those beats
+       are discarded. On entry to SOUND the rest of a symbol in progress is
+       discarded until the next ``eq_sop``.
+     - ``test=malformed``, with a frame started in the middle of a symbol.
+   * - SR-6
+     - An AHB reset during a register write cleared the bridge's address and
+       data registers while the core was taking them, and a configuration
+       register was written with wrong data.
+     - Moderate
+     - The bridge's address, write data and direction registers have no reset
+       and hold until the core has finished. The minimum length of
+       ``hresetn`` covers the handshake. Read data crossing back is held the
+       same way.
+     - ``test=reset_ahb``, with ``hresetn`` asserted in each cycle of a write's
+       crossing. Sign-off ``crossings``.

@@ -1,0 +1,506 @@
+Plan of the tone-map builder
+============================
+
+The tone-map builder measures the error power of 2,048 carriers in each of the
+8 time slots of a mains half cycle, turns the sums into bit loadings and merges
+adjacent slots into at most 4 tone maps for the MAC. It is closed at 115 MHz on
+IHP SG13G2, and the same RTL is synthesized on sky130 as a reference. The
+behaviour at the ports and registers is given in the interface page (Interface
+of the tone-map builder), and this page shows how the design meets it, with
+the arithmetic behind every main size.
+
+Design
+------
+
+The design has two levels. The top level ``tmb_top`` contains its own logic in
+two strips and four placements of the partition ``tmb_part``, which is
+hardened once. Partition p handles carriers 512p to 512p+511.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 58 20
+
+   * - Level
+     - Placed
+     - Units
+     - Planned size
+   * - ``tmb_top``
+     - once
+     - Input stage (south strip). AHB-Lite slave and clock-domain bridge,
+       register file, slot timer, sequencer, merge decision and output
+       collector (north strip).
+     - 9,000 cells
+   * - ``tmb_part``
+     - 4 times
+     - Error-power unit, slot accumulator, four accumulation banks, bit-loading
+       pipe, loading memory, distance unit and tone-map emitter.
+     - 16,000 cells and 5 SRAMs
+
+The input stage registers each 384-bit equalizer beat and hands lanes 2p and
+2p+1 (96 bits) to partition p, tagged with the carrier pair, the slot and the
+first-symbol flag. Each partition accumulates its error-power sums in its
+banks, converts them to loadings in LOAD, and returns 7 distance partials that
+the merge decision adds up. In EMIT each partition sends 8-carrier transfers,
+and the collector joins four of them into a 32-carrier beat on ``tm_*``.
+
+Clocks, resets and modes
+------------------------
+
+The two clocks are asynchronous to each other.
+
+========== ==================== ============= ================== ================ ==========================================
+Clock      Functional period    Shift period  Setup uncertainty  Hold uncertainty Domain
+========== ==================== ============= ================== ================ ==========================================
+``clk``    8.695 ns (115 MHz)   40 ns         0.261 ns (3%)      0.05 ns          Everything except the AHB slave
+``hclk``   10.0 ns (100 MHz)    40 ns         0.300 ns (3%)      0.05 ns          AHB slave, bridge front half, ``ahb_irq``
+========== ==================== ============= ================== ================ ==========================================
+
+In shift mode the setup uncertainty is 1.2 ns. Setup is signed off at the slow
+corner (1.08 V, 125 C) and hold at the slow and fast (1.32 V, -40 C) corners,
+with a 5% derate early and late on cells and nets.
+
+``rst_n`` is asserted asynchronously and released through the reset
+synchronizer ``tmb_reset_sync`` at the top, which passes ``rst_n`` straight
+through in test mode. The partitions take the synchronized reset on
+their ``rst_n`` pin, where it is timed for recovery and removal. ``hresetn``
+resets the AHB domain directly. The AHB system releases it synchronously to
+``hclk``, so its release is timed from the port like any ``hclk`` input. It
+has no synchronizer because two extra stages would keep the slave in reset
+while the master can already start its first transfer. Only the core-in-reset
+state is synchronized into ``hclk``. The minimum reset lengths and what a reset
+of one domain alone does are given in the interface page (Clocks and resets).
+
+The design has two modes, ``func`` and ``shift``. In ``shift`` the case
+analysis holds ``scan_en`` and ``test_mode`` at 1 and both clocks run at 40 ns.
+There are 19 scan chains: 4 in each partition, 2 in the core domain of the top
+and 1 in the AHB domain. No chain crosses between clocks, so shift mode needs
+no relation between ``clk`` and ``hclk``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, and every
+port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+=============== ======== ================================ =========================================
+Ports           Clock    ``func`` budget, in and out      Notes
+=============== ======== ================================ =========================================
+``eq_*``        ``clk``  3.5 ns                           Registered at once under each partition
+``tm_*``        ``clk``  4.3 ns                           Driven from the collector's skid buffer
+``ahb_*``       ``hclk`` 5.0 ns                           Every output from a register
+``hresetn``     ``hclk`` recovery and removal             Synchronous release
+``zc_in``       none     8.695 ns maximum delay           Enters a ``tmb_sync`` synchronizer
+``rst_n``       none     8.695 ns maximum delay           Enters the reset synchronizer
+=============== ======== ================================ =========================================
+
+In ``shift`` every timed port has 8.0 ns, a fifth of the shift period.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing is bounded by a maximum delay of one core clock period
+(8.695 ns in ``func``, 40 ns in ``shift``), without a hold check.
+
+================================== ================ =========================================================
+Crossing                           Direction        Scheme
+================================== ================ =========================================================
+``zc_in``                          outside to clk   Two-stage synchronizer
+``rst_n`` release                  outside to clk   Reset synchronizer
+Bridge request                     hclk to clk      Synchronizer
+Bridge address, data, direction    hclk to clk      Held until the core has finished, qualified by the request
+Bridge acknowledge                 clk to hclk      Synchronizer
+Read data                          clk to hclk      Held until the AHB side has taken it, qualified by the acknowledge
+Core-in-reset state                clk to hclk      Synchronizer
+Interrupt state                    clk to hclk      Synchronizer into the ``ahb_irq`` register
+================================== ================ =========================================================
+
+Data flow and latency
+---------------------
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+A sample must reach its bank write within 8 cycles of the block input register
+(Requirements, Function). The loop reads the sum in the cycle in which the
+error power is formed and writes it back one cycle after the read data is
+registered.
+
+===== ============================================ ===================
+Cycle Register or operation                        Unit
+===== ============================================ ===================
+0     Block input register                         Input stage
+1     Second input register                        Input stage
+2     Partition input register (``smp_*``)         Partition ports
+3     Differences dI and dQ                        Error-power unit
+4     Squares                                      Error-power unit
+5     Error power, shifted and saturated, with     Error-power unit
+      the read address at the bank
+6     Read data register, without an enable        Slot accumulator
+7     Add, saturate and bank write                 Slot accumulator
+===== ============================================ ===================
+
+The bank write falls in cycle 7, one cycle inside the limit. The second input
+register exists so that ``ctl_active`` can open the partition's root clock gate
+one cycle before the first sample reaches the partition. At two carriers per
+cycle a bank address comes back only after 256 cycles, so the loop needs no
+bypass.
+
+Every memory read is captured by a register without an enable at the first
+clock edge after the read, and a read starts only when its data has a place
+downstream. Stalls hold data in later registers. This rule makes the IHP and
+sky130 memories behave alike (see the integration notes, Read behaviour).
+
+Frame and tone-map latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last sounding beat is accepted, the frame passes these phases.
+
+======================================== ================ ===========================================
+Phase                                    Cycles at P = 2  How the count arises
+======================================== ================ ===========================================
+Drain of the accumulate pipeline         9                Bank write in cycle 7, then the sequencer
+LOAD                                     512              256 carrier pairs, two cycles each
+Distance partials                        7                One per cycle, then ``sts_load_done``
+MERGE                                    16               Merge decision, as planned
+EMIT                                     512              64 blocks x 8 slots, one read per cycle
+Collector and port registers             about 4
+**Total**                                **about 1,060**  Limit 2,500
+======================================== ================ ===========================================
+
+The plan therefore expects the last tone-map beat about 1,100 cycles after
+the last sounding beat, which leaves more than half of the 2,500-cycle limit
+for back-pressure from the MAC. LOAD reads all four banks of a partition in
+parallel and alternates the addresses of pair k and 256+k, so the 8 slots of a
+carrier pair arrive in two cycles and the distance unit sees them together.
+EMIT always needs 512 reads, whatever the number of maps, because every block
+is read once for each slot. At most 4 maps of 64 beats leave the collector, at
+one beat per cycle, while the four partitions supply half a beat per cycle in
+total, so the port never limits EMIT.
+
+Throughput and sizing
+---------------------
+
+The sizing parameter is ``CARRIERS_PER_CYCLE`` (P) in ``tmb_pkg``. The
+partition is instantiated without a parameter override. P sets the
+error-power and accumulator lanes (P each) and the bit-loading lanes (4P). The
+bank word holds two carriers for any P.
+
+At P = 2, lane l of beat k carries carrier ``512*(l/2) + 2*k + (l mod 2)``, so
+every partition takes 2 carriers per cycle and a symbol of 512 carriers per
+partition takes 256 cycles. This meets the goal of 256 cycles per symbol.
+
+P = 1 is accepted by the requirements, but it would halve the throughput to
+512 cycles per symbol and fail the goal. It would also hold ``eq_ready`` low
+every other cycle, which the interface page does not allow (``eq_ready`` is low
+only while the core domain is in reset). P therefore stays at 2. At P = 1 the
+accumulate loop would stay correct because carriers 2k and 2k+1 read the same
+word in consecutive cycles and each write changes only its own half through the
+bit mask.
+
+The workload run of the testbench measures both goals and prints them as
+``FIGURE symbol_cycles N`` and ``FIGURE tonemap_cycles N``.
+
+============================= ===================================================================== ======
+Figure                        Definition                                                            Limit
+============================= ===================================================================== ======
+``bench_symbol_cycles``       Core cycles per sounding symbol, with the source never idle           256
+``bench_tonemap_cycles``      Core cycles from the last sounding beat accepted to the last          2,500
+                              tone-map beat accepted
+============================= ===================================================================== ======
+
+Both memory mappings must give the same counts.
+
+Memories and clock gates
+------------------------
+
+The RTL reaches memories, clock gates and synchronizers only through the
+wrappers in ``rtl/tech/ihp`` and ``rtl/tech/sky130``. Each partition holds 5
+SRAMs, so the design holds 20.
+
+=============== ====== ======================================= ===================== ============
+Memory          Count  IHP macro                               Size (um)             Area (um2)
+=============== ====== ======================================= ===================== ============
+Bank            4      ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77       150,650
+Loading memory  1      ``RM_IHPSG13_1P_512x32_c2_bm_bist``     416.64 x 191.34       79,720
+**Partition**   5                                                                    **682,320**
+=============== ====== ======================================= ===================== ============
+
+On sky130 every memory is ``sky130_sram_2kbyte_1rw1r_32x512_8``. Clock gates
+are ``sg13g2_slgcp_1`` on IHP and ``sky130_fd_sc_hd__sdlclkp_4`` on sky130, with
+the scan enable on ``scan_en``. The pin tie-offs are listed in the integration
+notes (Memory and clock-cell mapping).
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+The bank read into its data register is the tightest path in the partition.
+The clock-to-output figure comes from the kit's slow Liberty of the two-port
+macro (``B_CLK`` to ``B_DOUT``, rising output, 0.19 ns clock slew, 10 fF load).
+
+==================================================== ===========
+Item                                                 ns
+==================================================== ===========
+Period                                               8.695
+Setup uncertainty                                    -0.261
+Clock to output, slow corner                         -6.634
+Late derate, 5% of 6.634                             -0.332
+Setup of the scan flop (``sg13g2_sdfrbpq_1``)        about -0.30
+**Left for wire and clock skew**                     **about 1.15**
+==================================================== ===========
+
+The setup of the scan flop is 0.29 to 0.35 ns over the likely data slews, so
+the margin lies between 1.12 and 1.17 ns. To keep it, each read data register
+is placed next to the macro's ``DOUT`` pins, and the clock tree reaches the
+SRAM clock pins earlier than the capture registers. The loading memory is
+0.17 ns faster (6.461 ns before derate). Address, data and enable inputs of
+both macros have several nanoseconds of slack.
+
+Clocking and power
+------------------
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+The clock of each partition enters on its south edge and passes the root
+clock gate at once. Only the gate's enable register, the ``cfg_*`` port
+registers and the configuration shadow registers are on the ungated side. The
+shadow registers sit behind their own write-enable gates. Everything else in
+the partition, the SRAMs included, is behind the root gate.
+
+The input stage drives ``ctl_active`` as the OR of its own traffic and the
+sequencer's phase.
+
+============ ============================================================================
+State        Root gate
+============ ============================================================================
+IDLE, DONE   Closed
+SOUND        Opened by an accepted beat, held open 16 cycles after the last beat
+LOAD, MERGE  Open
+EMIT         Open until the last tone-map beat is accepted
+Abort        Held open 8 cycles, so the partition can clear its load, distance and emit logic
+============ ============================================================================
+
+Synthesis inserts a clock gate for every register group with an enable. These
+gates are named as ``sg13g2_slgcp_1`` and come out of Yosys with SCE tied low,
+so the scan step connects every SCE to ``scan_en`` before it stitches the
+chains. The CI scan check fails on any clock gate whose SCE is not on
+``scan_en``.
+
+The tree of the top balances its own registers against the insertion delay
+inside each partition, as given by the partition's timing views.
+
+Idle power
+~~~~~~~~~~
+
+The standard-cell power with clocks running and no sounding traffic must not
+exceed 15% of the standard-cell power at full load (the workload run). Idle is
+measured twice, in IDLE and in SOUND with no beats, because a sounding frame
+spends most of a half cycle (about 1,150,000 cycles at 50 Hz) waiting between
+symbols. Only these parts are clocked in idle:
+
+* the slot timer and the sequencer,
+* the AHB slave, the bridge and the register file's ungated registers,
+* the ungated side of each partition (gate enable and ``cfg_*`` port registers),
+* the clock trunk to the four root gates.
+
+The idle-power script computes both ratios on the final netlist with its
+parasitics.
+
+IR drop
+~~~~~~~
+
+The static drop of 3% per rail is split between the levels, because the drops
+add along the path from the top's pins to a partition's cells. Sign-off
+measures it at the typical supply of 1.20 V.
+
+============ ====== ========
+Level        Share  Drop
+============ ====== ========
+``tmb_part`` 2%     24 mV
+``tmb_top``  1%     12 mV
+Total        3%     36 mV
+============ ====== ========
+
+Floorplan of the partition
+--------------------------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area (fill excluded) over the core area
+outside the macro footprints. It must be 54% at the final layout. The plan
+takes about 350,000 um2 of final cell area, which implies an average of 21.9 um2
+per cell at 16,000 cells.
+
+=============================================== ================================
+Step                                            Result
+=============================================== ================================
+Core area outside macros, 350,000 / 0.54        648,148 um2
+Macro area, 4 x 150,650 + 79,720                682,320 um2
+Core area                                       1,330,468 um2
+Core height, two rotated banks (1,370.98 um)    1,530 um
+plus about 160 um for cells and keep-outs
+Core width, 1,330,468 / 1,530                   869.6 um, rounded to 870 um
+Outline with the 17.5 um core margin            **905 x 1,565 um**
+Utilization at 350,000 um2 in this outline      53.9%
+=============================================== ================================
+
+The outline is derived again from the first synthesis. Every 10,000 um2 of
+cell area moves the core width by about 12 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The four banks stand in two columns on the south core boundary, against the
+west and east core boundaries, rotated so that their pins face a central
+channel for the logic. The channel is 870 - 2 x 219.77 = 430.46 um wide.
+
+================ ======================= ============= =================================================
+Macro            Place                   Orientation   Pins face
+================ ======================= ============= =================================================
+Banks 0 and 1    West column             R90           East, into the channel
+Banks 2 and 3    East column             R270          West, into the channel
+Loading memory   North end of channel,   R90           East, towards the emitter
+                 centred, its top level
+                 with the columns
+================ ======================= ============= =================================================
+
+Every macro has a keep-out of 10 um on each side, clipped at the core
+boundary. The two banks of a column stand two rows (7.56 um) apart, inside
+each other's keep-out, so a column is about 1,379 um tall and leaves about
+151 um of full-width core above it for the cells under the north pins. With
+these keep-outs the cells fill about 58% of the area that remains, and
+placement runs at a target density of 62%. The stock platform's 40 um halo is
+not used because it would take about a third of the free core area and leave
+the cells at about 81% density. On each side of the loading memory the channel
+keeps (430.46 - 191.34) / 2 - 10 = 110 um for cells.
+
+Data flows from south to north. The samples enter at the south edge, the
+error-power units and accumulators sit along the pin edges of the banks, the
+bit-loading pipe and distance unit in the middle of the channel, and the
+emitter beside the loading memory under the north pins.
+
+======= ==============================================================================
+Edge    Partition pins
+======= ==============================================================================
+South   ``clk``, ``rst_n``, ``part_id``, ``smp_*``, ``ctl_active``, ``scan_en``,
+        ``test_mode``, ``scan_in``
+North   ``cfg_*``, ``ctl_load``, ``ctl_emit``, ``ctl_abort``, ``ctl_map_last``,
+        ``sts_*``, ``dst_*``, ``tmo_*``, ``scan_out``
+======= ==============================================================================
+
+The pins of both edges are spread over the channel. Narrow buses to the north
+keep the busiest cut of the top's north strip near 200 wires.
+
+Power grid
+~~~~~~~~~~
+
+The partition's grid has Metal1 rails, Metal5 straps over the standard cells
+and TopMetal1 straps running north to south over the whole partition. The
+TopMetal1 straps are the partition's supply pins. Signals route on Metal1 to
+TopMetal1.
+
+Rotated by 90 degrees, the Metal4 supply bars of the SRAMs run east to west,
+the same direction as Metal5, so Metal5 cannot reach them. The TopMetal1
+straps cross the macro columns and connect to the bars through stacked vias.
+The ``VSS!`` and ``VDDARRAY!`` bars span the whole width of each macro, so any
+strap over it reaches them. The ``VDD!`` bars of the periphery extend only
+47.05 um from the pin edge of a bank and 38.83 um from that of the loading
+memory. Over each macro, at least one VDD strap must lie inside that band.
+
+Floorplan of the top
+--------------------
+
+The four partitions stand in a row in a 2:1 outline.
+
+============================================================== ==================
+Step                                                           Result
+============================================================== ==================
+Width, 2 x 17.5 + 4 x 905 + 3 channels x 30                    3,745 um
+Width chosen                                                   **3,750 um**
+Height, 3,750 / 2                                              **1,875 um**
+Height left for the strips, 1,875 - 2 x 17.5 - 1,565           275 um
+South strip, 40% of the strips                                 about 110 um
+North strip, the rest                                          about 165 um
+============================================================== ==================
+
+Partition 0 stands at the west end. The outer partitions stand about 20 um
+from the die edges and the channels are just under 30 um wide (62 sites). A partition can grow to at most
+(3,750 - 35 - 90) / 4 = 906.25 um before the top outline has to grow with it. The top's own logic, about 9,000
+cells or 197,000 um2 at the partition's average cell area, fills only about a
+fifth of the strips. The outline is set by the row of partitions and the 2:1
+ratio, not by the top's logic.
+
+The south strip holds the input stage. The ``eq_data`` bits of partition p
+(``eq_data[96p+95:96p]``) are pinned on the south edge directly below it, in
+lane order. The stream handshake, ``clk``, ``rst_n``, ``scan_en``,
+``test_mode`` and the ports of the two core chains are pinned at the middle of
+the south edge, where the clock trunk runs north through the middle channel.
+The north strip holds the AHB slave, register file, slot timer, sequencer,
+merge decision and collector, with ``tm_*``, ``ahb_*``, ``hclk``, ``hresetn``,
+``zc_in`` and the AHB chain pinned above it. The ports of each partition's
+chains (``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``) stand next to that
+partition. The few signals between the strips pass through the channels.
+
+TopMetal2 straps run east to west over the whole top and meet the partitions'
+TopMetal1 straps. A TopMetal2 line wider than 5 um must keep 5 um from a
+parallel neighbour where they run side by side for over 50 um (TM2.bR), in
+straps and rings alike. The top therefore keeps every TopMetal2 line at 4.8 um
+or narrower, and the platform's stock ring (5 um lines 2 um apart) is not used.
+
+For straps fed from the east and west edges with an evenly spread load, the
+drop at the middle is I x 0.0145 ohm x 3,750 um / (8 W), where W is the summed
+width of one net's straps. The 12 mV budget therefore needs at least 566 um of
+strap width per net for each ampere. Straps of 4.8 um on a 37.8 um pitch give
+each net about 48 straps, or 230 um, which is enough for about 0.4 A. The
+workload's power tells you whether this holds.
+
+Cell estimates
+--------------
+
+=================== ====== ============= =========================== ===========================
+Level               Copies Planned cells Locked ``cells`` setting    Synthesized bound (1.5x)
+=================== ====== ============= =========================== ===========================
+``tmb_part``        4      16,000        32,000                      48,000
+``tmb_top`` (own)   1      9,000         18,000                      27,000
+Whole design               73,000
+sky130 reference           73,000        146,000                     219,000
+=================== ====== ============= =========================== ===========================
+
+The whole design also holds 20 SRAMs. The locked setting is twice the plan,
+and sign-off's size check accepts a synthesized netlist up to 1.5 times the
+setting.
+
+Sky130 reference
+----------------
+
+The same RTL, with the sky130 wrappers in place of the IHP ones, is synthesized
+at ss, 1.60 V and 100 C at 80 MHz (12.5 ns, setup uncertainty 0.375 ns). The
+AHB clock stays at 100 MHz, and the port budgets are those of IHP. The cell
+count and worst slack are recorded. The sky130 memories have only a typical
+view (``TT_1p8V_25C``), so every path into or out of them carries the 10%
+derate for typical-only views, and any figure that rests on them is an
+estimate. The reference is not placed or routed.
+
+Planned figures
+---------------
+
+These are the figures that this plan expects. The records in ``runs/`` give
+the measured ones.
+
+=================================== ========================= ==================
+Figure                              Planned figure            Limit
+=================================== ========================= ==================
+Bank write after block input        cycle 7                   cycle 8
+Cycles per symbol                   256                       256
+Last sounding beat to last map beat about 1,100 cycles        2,500 cycles
+SRAM read margin, slow corner       about 1.15 ns             positive slack
+Partition outline                   905 x 1,565 um
+Partition utilization               54%                       54%
+Top outline                         3,750 x 1,875 um          2:1
+Channels between partitions         30 um                     30 um at most
+Partition cells                     16,000                    32,000 setting
+Top cells                           9,000                     18,000 setting
+IR drop, partition and top          under 2% and 1%           2% and 1%
+Idle power over full load           under 15%                 15%
+=================================== ========================= ==================
