@@ -1,0 +1,90 @@
+{
+  "top": "tmb_top",
+  "files": [
+    "rtl/tmb_pkg.sv",
+    "rtl/tech/sky130/tmb_clock_gate.sv",
+    "rtl/tech/sky130/tmb_ram_1p.sv",
+    "rtl/tech/sky130/tmb_ram_2p.sv",
+    "rtl/tech/sky130/tmb_sync.sv",
+    "rtl/part/tmb_bit_loading.sv",
+    "rtl/part/tmb_distance.sv",
+    "rtl/part/tmb_emitter.sv",
+    "rtl/part/tmb_error_power.sv",
+    "rtl/part/tmb_loader.sv",
+    "rtl/part/tmb_loading_memory.sv",
+    "rtl/part/tmb_part.sv",
+    "rtl/part/tmb_part_config.sv",
+    "rtl/part/tmb_sample_pipe.sv",
+    "rtl/part/tmb_slot_banks.sv",
+    "rtl/part/tmb_transpose.sv",
+    "rtl/top/tmb_ahb_slave.sv",
+    "rtl/top/tmb_collector.sv",
+    "rtl/top/tmb_collector_lane.sv",
+    "rtl/top/tmb_input_stage.sv",
+    "rtl/top/tmb_merge.sv",
+    "rtl/top/tmb_regfile.sv",
+    "rtl/top/tmb_reset_sync.sv",
+    "rtl/top/tmb_sequencer.sv",
+    "rtl/top/tmb_slot_timer.sv",
+    "rtl/top/tmb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tmb_tb",
+    "files": [
+      "tb/tmb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tmb_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/tmb_sky130/synth.tcl",
+    "sdc": [
+      "constraints/tmb_sky130.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}
