@@ -1,9 +1,13 @@
 include = "signoff/tmb_part.limits.toml"
 design = "designs/tmb_part.json"
 
+# The routed database by default; CI passes the placed one
+[vars]
+odb = "build/part/results/ihp-sg13g2/tmb_part/base/6_final.odb"
+
 [files]
 synth = "build/part/results/ihp-sg13g2/tmb_part/base/1_2_yosys.v"
-odb = "build/part/results/ihp-sg13g2/tmb_part/base/6_final.odb"
+odb = "$odb"
 gds = "build/part/results/ihp-sg13g2/tmb_part/base/6_final.gds"
 
 # Modes

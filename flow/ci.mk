@@ -1,0 +1,71 @@
+# Continuous integration and sign-off targets
+
+CI_OUT := $(CURDIR)/build/ci
+PART_PLACED = $(CURDIR)/build/part/results/ihp-sg13g2/tmb_part/base/3_place.odb
+TOP_SYNTH = $(CURDIR)/build/top/results/ihp-sg13g2/tmb_top/base/1_2_yosys.v
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-model ci-function ci-part-place ci-part-layout ci-early ci-floorplan sky130-synth sky130-sta
+
+ci: ci-model ci-function ci-part-place ci-part-layout ci-floorplan ci-early
+	@echo "ci: every step passed"
+
+# Model self-test and the committed cases against a fresh generation
+ci-model:
+	@echo "ci: model self-test"
+	python3 -m model.selftest
+	@echo "ci: test cases regenerated and compared"
+	rm -rf $(CI_OUT)/cases
+	python3 -m model.gen_cases --out $(CI_OUT)/cases
+	diff -r tests/cases $(CI_OUT)/cases
+
+# Lock, design and bench at every level
+ci-function:
+	@for level in tmb_part tmb_top tmb_sky130; do \
+	  echo "ci: signoff function checks of $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level || exit 1; \
+	done
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# Partition through placement
+ci-part-place:
+	@echo "ci: partition flow through placement"
+	$(MAKE) part-place
+
+# Placed partition: legal macros and a connected grid
+ci-part-layout: ci-part-place
+	@echo "ci: placement, macros and grid of the placed partition"
+	signoff run signoff/tmb_part.toml -j $(SIGNOFF_CORES) --only placement,macros,grid -D odb=$(PART_PLACED) --out $(CI_OUT)/tmb_part.placed
+
+# Floorplan and scan targets on the placed partition
+ci-floorplan: ci-part-place
+	@echo "ci: floorplan and scan targets"
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $(PART_PLACED) --config flow/tmb_part/config.mk
+	@echo "ci: the floorplan check must fail on a clock gate whose SCE is off scan_en"
+	mkdir -p $(CI_OUT)
+	openroad -python -exit -no_splash scripts/damage_placed.py -- --odb $(PART_PLACED) --out $(CI_OUT)/damaged.odb
+	! openroad -python -exit -no_splash scripts/check_floorplan.py -- --odb $(CI_OUT)/damaged.odb --config flow/tmb_part/config.mk > $(CI_OUT)/damaged.log 2>&1
+	grep "FAIL SCE of all" $(CI_OUT)/damaged.log
+
+# Constraints of every level before routing
+ci-early: ci-part-place sky130-synth
+	@echo "ci: early sign-off of the partition"
+	signoff run signoff/tmb_part.toml -j $(SIGNOFF_CORES) --early $(PART_PLACED) --out $(CI_OUT)/tmb_part.early
+	$(MAKE) top-synth
+	@echo "ci: early sign-off of the top"
+	signoff run signoff/tmb_top.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH) --out $(CI_OUT)/tmb_top.early
+	@echo "ci: early sign-off of the sky130 reference"
+	signoff run signoff/tmb_sky130.toml -j $(SIGNOFF_CORES) --early build/sky130/tmb_top.v --out $(CI_OUT)/tmb_sky130.early
+
+# sky130 reference synthesis and timing
+sky130-synth: build/sky130/tmb_top.v
+
+build/sky130/tmb_top.v: $(wildcard rtl/*.sv rtl/part/*.sv rtl/top/*.sv rtl/tech/sky130/*.sv) flow/tmb_sky130/synth.tcl
+	@echo "sky130: synthesis"
+	mkdir -p build/sky130
+	SKY130_OUT=build/sky130 TMPDIR=/tmp yosys -q -l build/sky130/synth.log -c flow/tmb_sky130/synth.tcl
+
+sky130-sta: sky130-synth
+	@echo "sky130: timing at ss, 1.60 V, 100 C"
+	SKY130_OUT=build/sky130 sta -no_splash -exit flow/tmb_sky130/sta.tcl
