@@ -68,4 +68,4 @@ build/sky130/tmb_top.v: $(wildcard rtl/*.sv rtl/part/*.sv rtl/top/*.sv rtl/tech/
 
 sky130-sta: sky130-synth
 	@echo "sky130: timing at ss, 1.60 V, 100 C"
-	SKY130_OUT=build/sky130 sta -no_splash -exit flow/tmb_sky130/sta.tcl
+	SKY130_OUT=build/sky130 openroad -no_splash -exit -threads 4 flow/tmb_sky130/sta.tcl
