@@ -1,0 +1,53 @@
+# Bolzano-TMB build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+
+.PHONY: help
+help:
+	@echo "part-synth part-floorplan part-place part-report part-image part-outline part-clean"
+	@echo "part-orfs-TARGET runs one ORFS target on the partition (do-3_3_place_gp, clean_place, ...)"
+	@echo "PART_STUB=1 runs the partition stub under the variant 'stub'"
+
+# Partition
+PART_CONFIG := $(CURDIR)/flow/tmb_part/config.mk
+PART_WORK := $(BUILD)/part
+PART_VARIANT ?= $(if $(filter 1,$(PART_STUB)),stub,base)
+PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/tmb_part/$(PART_VARIANT)
+PART_REPORTS = $(PART_WORK)/reports/ihp-sg13g2/tmb_part/$(PART_VARIANT)
+ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
+	WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) PART_STUB=$(PART_STUB)
+
+.PHONY: part-synth part-floorplan part-place part-report part-image part-outline part-clean
+part-synth:
+	$(ORFS_PART) synth
+
+part-floorplan:
+	$(ORFS_PART) floorplan
+
+part-place:
+	$(ORFS_PART) place
+
+PART_STAGE ?= 3_place
+PART_IMAGE_LAYERS ?= OUTLINE PLACEMENT_BLK Metal1 TopMetal1
+part-image:
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/tmb_part/image.tcl PART_STAGE=$(PART_STAGE) \
+		PART_IMAGE_LAYERS="$(PART_IMAGE_LAYERS)" RUN_LOG_NAME_STEM=part_image_$(PART_STAGE)
+
+part-report:
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/tmb_part/report_stage.tcl PART_STAGE=$(PART_STAGE) \
+		PART_CONGESTION=$(PART_CONGESTION) RUN_LOG_NAME_STEM=part_$(PART_STAGE)
+
+part-outline:
+	python3 flow/tmb_part/outline.py --stat $(PART_REPORTS)/synth_stat.txt \
+		--floorplan-log $(PART_WORK)/logs/ihp-sg13g2/tmb_part/$(PART_VARIANT)/2_1_floorplan.log
+
+part-clean:
+	$(ORFS_PART) clean_all
+
+part-orfs-%:
+	$(ORFS_PART) $*
+
+# Top level
+-include flow/top.mk
+-include flow/ci.mk

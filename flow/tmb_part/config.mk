@@ -1,0 +1,82 @@
+# Partition flow settings
+
+export PART_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(PART_FLOW)/../..)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK := RM_IHPSG13_2P_512x32_c2_bm_bist
+LOADING := RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export DESIGN_NAME = tmb_part
+export DESIGN_NICKNAME = tmb_part
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# PART_STUB=1 builds the port-only stub kept under build/part_stub.
+PART_RTL = $(PROJECT_ROOT)/rtl/tmb_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/tech/ihp/*.sv)
+ifeq ($(PART_STUB),1)
+  PART_RTL += $(PROJECT_ROOT)/build/part_stub/tmb_part.sv
+else
+  PART_RTL += $(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv))
+endif
+export VERILOG_FILES = $(PART_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tmb_part.sdc
+export PART_SDC = $(SDC_FILE)
+
+# Memories
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(SRAM_DIR)/lef/$(LOADING).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds $(SRAM_DIR)/gds/$(LOADING).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(LOADING)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(LOADING)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(LOADING)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# Synthesis maps against the slow corner, where the clock is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Threads
+export NUM_CORES = 8
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PART_FLOW)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export PART_CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+export PART_WIDTH = 905.28
+export PART_HEIGHT = 1462.86
+export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
+export CORE_AREA = 17.76 18.9 $(shell echo "$(PART_WIDTH) - 17.76" | bc) $(shell echo "$(PART_HEIGHT) - 18.9" | bc)
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(PART_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(PART_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export PART_MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(PART_MACRO_HALO) $(PART_MACRO_HALO)
+export POST_MACRO_PLACE_TCL = $(PART_FLOW)/halos.tcl
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/post_detail_place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# The optimizer after detailed placement left 178 overlaps and 205 off-site cells beside the rotated
+# memories, so it stays off.
+export ENABLE_DPO = 0
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,4 @@
+# After detailed placement
+
+# Tie the supplies of cells that repair added
+global_connect
