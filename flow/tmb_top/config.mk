@@ -1,0 +1,64 @@
+# Top level tmb_top, ORFS configuration
+
+export DESIGN_NAME = tmb_top
+export DESIGN_NICKNAME = tmb_top
+export PLATFORM = ihp-sg13g2
+
+export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+TOP_BUILD ?= $(TOP_ROOT)/build/top
+TOP_VIEWS ?= $(TOP_BUILD)/views
+
+# Sources and constraints
+# The flow reads its own constraints, which leave the test pins free, and
+# reads the functional ones again after the clock tree.
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_ROOT)/constraints/tmb_top_flow.sdc
+export TOP_SDC = $(SDC_FILE)
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/tmb_top_func.sdc
+export SKIP_REPORT_METRICS = 1
+
+# Hardened partition, one view per corner
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/tmb_part.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/tmb_part_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(TOP_VIEWS)/tmb_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(TOP_VIEWS)/tmb_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(TOP_VIEWS)/tmb_part_typ.lib
+export CORNERS = slow fast
+
+# Synthesis, mapped for the slow corner
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+include $(TOP_BUILD)/floorplan/floorplan.mk
+export TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/floorplan.tcl
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_partitions.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/place_pins.tcl
+export PRE_TAPCELL_TCL = $(TOP_FLOW)/keepouts.tcl
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/check_tm2.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
+
+# Clock tree, with the port budgets measured again on the built tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03

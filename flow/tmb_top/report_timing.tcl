@@ -1,0 +1,25 @@
+# Top timing at one corner
+
+# Load one corner per session. With both loaded, OpenSTA takes the slow
+# view's clock tree path of the partition at the fast corner too, and shows
+# hold misses of about 0.8 ns at its outputs that do not exist.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(TOP_CORNER)
+set mode $::env(TOP_MODE)
+array set lib_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+read_liberty $platform/lib/sg13g2_stdcell_$lib_corner($corner).lib
+read_liberty $::env(TOP_VIEWS)/tmb_part_$corner.lib
+read_db $::env(TOP_ODB)
+read_sdc $::env(TOP_MODE_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Report the corner
+set setup [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+puts [format "report_timing: %s %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $mode $corner $setup $tns $hold $hold_tns]
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
