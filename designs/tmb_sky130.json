@@ -57,7 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=ahb",
+      "+test=merge",
+      "+test=limits",
+      "+test=slot_timer",
+      "+test=malformed",
+      "+test=abort",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,6 +15,7 @@ module tmb_slot_timer
 
   logic        zc_level;
   logic        zc_last;
+  logic [2:0]  filled;
   logic        accepted;
   logic [23:0] phase;
   logic [2:0]  reached;
@@ -28,8 +29,18 @@ module tmb_slot_timer
     .q     (zc_level)
   );
 
+  // Count the edges since reset until both levels compared are real samples of zc_in.
+  // The synchronizer resets to 0, so a zc_in held high would otherwise read as an edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else begin
+      filled <= {filled[1:0], 1'b1};
+    end
+  end
+
   // Take either edge outside the hold-off
-  assign accepted = (zc_level != zc_last) & (phase >= holdoff);
+  assign accepted = filled[2] & (zc_level != zc_last) & (phase >= holdoff);
 
   // The counter starts saturated so that the first edge after reset is taken
   always_ff @(posedge clk or negedge rst_n) begin
