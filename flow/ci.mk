@@ -14,10 +14,10 @@ ci: ci-model ci-function ci-part-place ci-part-layout ci-floorplan ci-early
 ci-model:
 	@echo "ci: model self-test"
 	python3 -m model.selftest
-	@echo "ci: test cases regenerated and compared"
-	rm -rf $(CI_OUT)/cases
-	python3 -m model.gen_cases --out $(CI_OUT)/cases
-	diff -r tests/cases $(CI_OUT)/cases
+	@echo "ci: test cases regenerated and compared with the committed ones"
+	python3 -m model.gen_cases
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
 
 # Lock, design and bench at every level
 ci-function:
