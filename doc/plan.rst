@@ -348,6 +348,15 @@ Utilization at 350,000 um2 in this outline      53.9%
 The outline is derived again from the first synthesis. Every 10,000 um2 of
 cell area moves the core width by about 12 um.
 
+The first synthesis gave 200,758 um2 of cells without buffers. With 30,627 um2
+for the scan flip-flops, 18,964 um2 for tie cells and 20% for the clock tree
+and repair, the final cell area is about 300,000 um2, well under the 350,000
+um2 taken above. The width was kept and the height reduced, so the partition
+is **905.28 x 1,462.86 um**, with core margins of 17.76 um and 18.90 um (the
+17.5 um margin rounded up to the site and row grid). The partition flow guide
+gives the table, and ``make part-outline`` prints it again from a new
+synthesis.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -408,6 +417,11 @@ strap over it reaches them. The ``VDD!`` bars of the periphery extend only
 47.05 um from the pin edge of a bank and 38.83 um from that of the loading
 memory. Over each macro, at least one VDD strap must lie inside that band.
 
+The grid generator cannot join Metal5 straps to the Metal1 rails directly,
+because both run east to west. Narrow Metal4 straps (1 um) therefore run under
+each TopMetal1 strap wherever there are standard cells, and carry the rails up
+to Metal5 and TopMetal1.
+
 Floorplan of the top
 --------------------
 
@@ -430,6 +444,13 @@ from the die edges and the channels are just under 30 um wide (62 sites). A part
 cells or 197,000 um2 at the partition's average cell area, fills only about a
 fifth of the strips. The outline is set by the row of partitions and the 2:1
 ratio, not by the top's logic.
+
+With the partition at 905.28 x 1,462.86 um, the top was derived again from the
+partition's LEF: 2 x 17.76 + 4 x 905.28 + 3 x 29.76 = **3,745.92 um** wide (the
+channel is the largest multiple of the 0.48 um site under 30 um), and half of
+that, snapped to the 3.78 um rows, **1,871.10 um** high. The 370.44 um left for
+the strips is split in whole rows into 147.42 um in the south and 223.02 um in
+the north.
 
 The south strip holds the input stage. The ``eq_data`` bits of partition p
 (``eq_data[96p+95:96p]``) are pinned on the south edge directly below it, in
@@ -471,6 +492,19 @@ The whole design also holds 20 SRAMs. The locked setting is twice the plan,
 and sign-off's size check accepts a synthesized netlist up to 1.5 times the
 setting.
 
+The first synthesis corrects the planned size of the top. The partition came
+out at 13,974 cells (12,994 without buffers), near its plan. The top's own
+logic came out at 15,537 cells (13,961 without buffers), about 1.6 times its
+plan, because it holds 3,391 flip-flops: the two input registers of every
+equalizer beat for each partition (about 880 flip-flops), the collector's
+assembly and skid registers for four partitions (about 1,000), and the
+register file with its configuration copies. None of it can be removed
+without changing the function, so the planned size of the top is 14,000 cells
+and that of the whole design about 70,000 at synthesis. Tie cells, scan and
+repair bring the placed design to 89,668 cells (17,322 in each partition and
+20,380 in the top). ``CARRIERS_PER_CYCLE`` stays at 2, because 1 would break
+the throughput of 256 cycles per symbol and the interface's ``eq_ready``.
+
 Sky130 reference
 ----------------
 
@@ -495,12 +529,12 @@ Bank write after block input        cycle 7                   cycle 8
 Cycles per symbol                   256                       256
 Last sounding beat to last map beat about 1,100 cycles        2,500 cycles
 SRAM read margin, slow corner       about 1.15 ns             positive slack
-Partition outline                   905 x 1,565 um
+Partition outline                   905.28 x 1,462.86 um
 Partition utilization               54%                       54%
-Top outline                         3,750 x 1,875 um          2:1
-Channels between partitions         30 um                     30 um at most
+Top outline                         3,745.92 x 1,871.10 um    2:1
+Channels between partitions         29.76 um                  30 um at most
 Partition cells                     16,000                    32,000 setting
-Top cells                           9,000                     18,000 setting
+Top cells                           14,000                    18,000 setting
 IR drop, partition and top          under 2% and 1%           2% and 1%
 Idle power over full load           under 15%                 15%
 =================================== ========================= ==================
