@@ -173,41 +173,58 @@ check(len(gates) > 0 and not stray, f"SCE of all {len(gates)} clock gates on sca
       + (f", first {stray[0]}" if stray else "") + ")")
 
 # Trace every chain from scan_in to scan_out
+# A chain link may pass a buffer tree that also drives functional loads, so each link follows every
+# buffer from the driving net and must reach exactly one scan input or the chain's scan_out.
 scan_flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None}
 plain_flops = [inst.getName() for inst in block.getInsts()
                if inst.findITerm("SCD") is None and inst.findITerm("CLK") is not None
                and inst.getMaster().getName().startswith("sg13g2_df")]
 check(not plain_flops, f"every flip-flop is a scan flip-flop ({len(plain_flops)} are not)")
+
+
+def link_targets(start, port_net_name):
+    flops = []
+    reaches_port = False
+    pending = [start]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in visited:
+            continue
+        visited.add(net.getName())
+        if net.getName() == port_net_name:
+            reaches_port = True
+        for iterm in net.getITerms():
+            if iterm.getMTerm().getName() == "SCD":
+                flops.append(iterm.getInst())
+            elif iterm.isInputSignal() and BUFFERS.match(iterm.getInst().getMaster().getName()):
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return flops, reaches_port
+
+
 seen = set()
 lengths = []
 for chain in range(CHAINS):
     port_in = block.findBTerm(f"scan_in[{chain}]")
     port_out = block.findBTerm(f"scan_out[{chain}]")
-    if port_in is None or port_out is None or port_in.getNet() is None:
+    if port_in is None or port_out is None or port_in.getNet() is None or port_out.getNet() is None:
         check(False, f"chain {chain} has both ports")
         continue
     net = port_in.getNet()
     length = 0
     ended = False
     while net is not None and length <= len(scan_flops):
-        if port_out.getNet() is not None and net.getName() == port_out.getNet().getName():
+        flops, reaches_port = link_targets(net, port_out.getNet().getName())
+        if reaches_port and not flops:
             ended = True
             break
-        following = [iterm.getInst() for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SCD"]
-        buffers = [iterm.getInst() for iterm in net.getITerms()
-                   if iterm.isInputSignal() and BUFFERS.match(iterm.getInst().getMaster().getName())]
-        if len(following) == 1:
-            flop = following[0]
-            if flop.getName() in seen:
-                break
-            seen.add(flop.getName())
-            length += 1
-            net = flop.findITerm("Q").getNet()
-        elif not following and len(buffers) == 1:
-            net = next(iterm.getNet() for iterm in buffers[0].getITerms() if iterm.isOutputSignal())
-        else:
+        if len(flops) != 1 or reaches_port or flops[0].getName() in seen:
             break
+        seen.add(flops[0].getName())
+        length += 1
+        net = flops[0].findITerm("Q").getNet()
     check(ended, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {length} flip-flops")
     lengths.append(length)
 check(len(seen) == len(scan_flops), f"all {len(scan_flops)} scan flip-flops lie on a chain ({len(seen)} traced)")
