@@ -14,6 +14,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Memories
+# The sky130 memories have a typical view only, so their delays are derated by 10% each way.
+set memories [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
 # Test pins
 # Hold scan shift and test mode off, so that the scan multiplexers, reset
 # bypass and clock gate test enables take their functional values.

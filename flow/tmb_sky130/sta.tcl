@@ -14,11 +14,6 @@ read_verilog $out/tmb_top_flat.v
 link_design tmb_top
 read_sdc constraints/tmb_sky130.sdc
 
-# Derate the memories, which have only a typical view
-set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early -cell_delay 0.90 $sram
-set_timing_derate -late -cell_delay 1.10 $sram
-
 # Buffer the high-fanout nets without placement
 # The reset and enable trees come out of synthesis unbuffered, so the netlist alone reads tens of
 # nanoseconds of false slack. Wires are not estimated.
