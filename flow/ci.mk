@@ -26,7 +26,7 @@ ci-function:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level || exit 1; \
 	done
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Partition through placement
 ci-part-place:
