@@ -19,7 +19,7 @@ The RTL, testbench, constraints and both levels through detailed placement are i
 | Partition and top through detailed placement | Done |
 | Clock trees, routing, GDS, full sign-off | Open |
 | Idle power, IR drop, TM2.bR, scan shift simulation, flat timing | Open |
-| Coverage and mutants | Not run yet |
+| Coverage and mutants | Lines 100%, branches 99.5%; mutants catch 28 of 30 and 19 of 20 in control logic (`runs/mutants_1.rst`) |
 
 ## Targets and results
 
