@@ -42,7 +42,10 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads like the top's port registers
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The partition's timing views leave the drivers out, because the top times its own.
+if {![info exists ::PART_VIEWS]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets

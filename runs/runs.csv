@@ -3,3 +3,20 @@ part_synth_1,tmb_part,synthesis,,,,,,209625,13974 cells with buffers; 12994 with
 part_place_1,tmb_part,detailed placement,1.191,0.000,-0.212,0,,264674,slow corner; ideal clocks; hold unrepaired before the tree; fast corner +2.677 / -0.087
 sky130_synth_1,tmb_sky130,synthesis,-0.804,-102.488,-0.601,,,,47811 cells; 12.5 ns at ss 1.60 V 100 C; no wires; typical-only memory view (estimate)
 top_place_1,tmb_top,detailed placement,0.294,0.000,0.148,,,371500,func slow setup / fast hold; ideal clocks; partition views from its clock-tree database; 20380 cells
+part_cts_1,tmb_part,clock tree,0.870,0.000,0.032,,,,stock macro balancing; read clocks up to 0.09 ns after capture; 217 hold buffers; placement parasitics
+part_grt_1,tmb_part,global route,0.218,0.000,0.031,0,,304333,first tree; layer reserve and input diodes; 103 antenna diodes; not routed in detail
+part_cts_2,tmb_part,clock tree,0.879,0.000,0.034,,,,read clocks 0.3 ns ahead of capture; 166 hold buffers; flop skew 0.352 ns slow
+part_grt_2,tmb_part,global route,0.221,0.000,0.033,0,,303085,slow setup and fast hold on global-route parasitics; routed in detail
+part_route_1,tmb_part,detailed route and final,1.042,0.000,-0.091,0,0,303128,router clean; hold misses at bank A_DIN and cfg_data registers; hold margin raised to 0.15 ns
+part_grt_3,tmb_part,global route,-1.585,-27.948,0.120,0,,312759,hold margin 0.15 ns; 646 hold buffers at the tree; antenna repair after the stock repair broke the bank 1 write data; not routed in detail
+top_place_2,tmb_top,detailed placement,0.521,0.000,0.148,,,374708,func slow setup / fast hold; ideal clocks; final partition views; 21072 cells
+top_cts_1,tmb_top,clock tree,-0.098,-0.443,0.101,,,412141,func slow setup / fast hold with one corner each; placement parasitics; tree split by strip and partition trunk; final partition views
+top_grt_1,tmb_top,global route,-0.039,-0.178,0.031,0,,418275,func slow setup / fast hold on global-route parasitics; 1085 partition diodes; routed in detail
+part_signoff_1,tmb_part,sign-off,0.889,,-0.067,0,0,,first layout; drc lvs routing power ir pass; hold at bank A_DIN; 333.8 fF and 2.758 ns slew; scan_out unbuffered; 250.9 ps clock slew at active_q
+part_grt_4,tmb_part,global route,-0.096,-0.096,0.150,0,,,root gate fixed; enable register clocked with the gate missed its port budget; second repair after antenna repair; not routed in detail
+part_grt_5,tmb_part,global route,0.120,0.000,0.139,0,,315265,root gate held at the pin; enable register on its own clock buffer; 723 hold buffers; routed in detail
+part_route_5,tmb_part,detailed route and final,0.397,0.000,-0.158,0,0,,router clean; hold misses on scan paths into the ungated configuration registers; nominal RC
+part_eco_1,tmb_part,final with hold repair,0.458,0.000,0.044,0,0,316361,19 hold buffers on the extracted layout; all signal nets routed again; nominal RC
+top_final_1,tmb_top,detailed route and final,0.248,0.000,-0.044,0,0,418319,func slow setup / fast hold on the flow's SPEF; ctl_active hold at two partitions; sign-off slack -0.053; first routed partition views
+top_final_2,tmb_top,detailed route and final,0.326,0.000,0.076,0,0,424397,hold margin 0.3 ns at partition inputs; sign-off slack passed on the first routed partition views; no GDS (partition GDS replaced)
+part_signoff_2,tmb_part,sign-off,0.496,,0.003,0,0,316361,SIGNOFF FAIL; slack drc lvs routing pass; open: test_mode unread; scan_out[0-2] unbuffered; no runs/signoff.csv row

@@ -109,13 +109,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr length
   }
 
+  # Drive the scan output through a port buffer
+  # Every switching port needs a buffer, and placement buffers no output that a tie cell holds.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
     drop_tie_net $old
   }
-  $scan_out connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  $scan_out connect $port_net
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm X] connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $port_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$core yMax] - [[$port_buffer getMaster] getHeight]}]
+  $port_buffer setPlacementStatus PLACED
   puts "scan_stitch: chain $chain has $length flops, from [lindex $ordered 0 0] to [lindex $ordered end 0]"
 }
 

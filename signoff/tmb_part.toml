@@ -19,6 +19,22 @@ sdc = ["constraints/tmb_part.sdc"]
 name = "shift"
 sdc = ["constraints/tmb_part.sdc"]
 
+# Scan
+# Flops are swapped for scan flops after the floorplan and chained after global placement, so the
+# final netlist is compared in functional mode with the chains' ports left out.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# The partition declares test_mode so that its abstract and RTL agree with the top, which
+# holds the reset bypass. Nothing inside the partition needs it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared for scan at both levels; the reset bypass it selects is at the top"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -71,12 +71,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The optimizer after detailed placement left 178 overlaps and 205 off-site cells beside the rotated
 # memories, so it stays off.
 export ENABLE_DPO = 0
-export HOLD_SLACK_MARGIN = 0.03
+# The write clocks of the banks arrive up to 0.4 ns after the registers that drive them, and the
+# extracted layout read hold 0.09 to 0.14 ns worse than global routing did, so repair aims above that.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PART_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
+export PART_READ_ADVANCE = 0.3
+export PART_READ_INPUT_SLACK = 1.0
+export PART_ENABLE_CLOCK_REACH = 100
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW)/post_global_route.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final
+export POST_DENSITY_FILL_TCL = $(PART_FLOW)/eco_hold.tcl
+export PART_ECO_HOLD_MARGIN = 0.05
+export PART_FILL_CELLS = $(FILL_CELLS)

@@ -10,5 +10,5 @@ write_def $def
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set image $::env(WORK_HOME)/tmb_part_$::env(FLOW_VARIANT)_$stage.png
 puts "image: klayout $image"
-exec klayout -zz -rd def_file=$def -rd lefs=$lefs -rd out=$image -rd width=1200 \
+exec klayout -zz -rd def_file=$def -rd lefs=$lefs -rd out=$image -rd width=$::env(PART_IMAGE_WIDTH) \
   -rd layers=$::env(PART_IMAGE_LAYERS) -r $::env(PROJECT_ROOT)/scripts/layout_image.py >@ stdout

@@ -70,5 +70,42 @@ foreach inst [$block getInsts] {
 }
 puts "post_global_place: $moved read-data registers moved to their DOUT pins"
 
+# Put the root clock gate at the clock pin
+# The gate is the one on the clk net that clocks the memories. Left to the placer it drifts up to
+# 130 um into the channel, and every gated branch then starts from there.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set root_gate NULL
+foreach iterm [[$block findNet clk] getITerms] {
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set root_gate $gate
+    }
+  }
+}
+if {$root_gate eq "NULL"} {
+  error "post_global_place: no clock gate on clk drives a memory"
+}
+set pin_box [$clock_pin getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root_gate getMaster] getWidth] / 2}]
+$root_gate setLocation $x [[$block getCoreArea] yMin]
+puts "post_global_place: root gate [$root_gate getName] at the clock pin"
+
+# Put the gate's enable register beside it
+set enable_register NULL
+foreach iterm [[[$root_gate findITerm GATE] getNet] getITerms] {
+  if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+    set enable_register [$iterm getInst]
+  }
+}
+if {$enable_register eq "NULL"} {
+  error "post_global_place: the root gate's enable does not come from a register"
+}
+$enable_register setLocation [expr {$x - round(12 * $dbu)}] [[$block getCoreArea] yMin]
+puts "post_global_place: enable register [$enable_register getName] beside the root gate"
+
 # Stitch scan chains by location
 source $::env(PROJECT_ROOT)/scripts/scan_stitch.tcl

@@ -3,8 +3,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(PART_STAGE)
 load_design $stage.odb $stage.sdc
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
 source $::env(PART_SDC)
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set report $::env(REPORTS_DIR)/part_$stage.rpt
 
 # Summarize slack by corner
