@@ -20,3 +20,7 @@ part_eco_1,tmb_part,final with hold repair,0.458,0.000,0.044,0,0,316361,19 hold 
 top_final_1,tmb_top,detailed route and final,0.248,0.000,-0.044,0,0,418319,func slow setup / fast hold on the flow's SPEF; ctl_active hold at two partitions; sign-off slack -0.053; first routed partition views
 top_final_2,tmb_top,detailed route and final,0.326,0.000,0.076,0,0,424397,hold margin 0.3 ns at partition inputs; sign-off slack passed on the first routed partition views; no GDS (partition GDS replaced)
 part_signoff_2,tmb_part,sign-off,0.496,,0.003,0,0,316361,SIGNOFF FAIL; slack drc lvs routing pass; open: test_mode unread; scan_out[0-2] unbuffered; no runs/signoff.csv row
+check_flat_timing_1,tmb_top,flat final,0.496,0.000,-0.613,,,,top 6_final with partition sign-off export; registers and memories only; hold misses top to partition at every corner (fast -0.290); partition clocked 1.77 ns after the input stage at slow
+top_cts_2,tmb_top,clock tree,-0.240,-4.062,0.100,,,415352,second partition release; 9 delay buffers ahead of the strips; scan_en setup dropped after the tree; placement parasitics
+top_grt_2,tmb_top,global route,-0.036,-0.040,0.058,0,,422846,second partition release; func slow setup / fast hold on global-route parasitics; routed in detail
+top_final_3,tmb_top,detailed route and final,0.274,0.000,0.100,0,0,422846,second partition release; func slow setup / fast hold on the flow's SPEF; GDS merged with the partition's second GDS

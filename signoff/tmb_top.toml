@@ -1,14 +1,23 @@
 include = "signoff/tmb_top.limits.toml"
 design = "designs/tmb_top.json"
 
-# Views of the hardened partition; -D part_views points at others while it is not routed
+# The GDS holds the four routed partitions, so the decks take several times a block's time
+patience = 3
+
+# Views of the hardened partition; -D part_views points at others while it is not routed.
+# -D variant picks another flow variant of the top (TOP_VARIANT).
 [vars]
 part_views = "build/part/views"
+variant = "base"
 
 [files]
-synth = "build/top/results/ihp-sg13g2/tmb_top/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/tmb_top/base/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/tmb_top/base/6_final.gds"
+synth = "build/top/results/ihp-sg13g2/tmb_top/$variant/1_2_yosys.v"
+odb = "build/top/results/ihp-sg13g2/tmb_top/$variant/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/tmb_top/$variant/6_final.gds"
+
+# The top has over 10,000 cells of its own, so the decks run the release rules
+[decks]
+extra_rules = false
 
 # Modes
 [[mode]]
@@ -31,6 +40,19 @@ name = "tmb_part"
 lef = "$part_views/tmb_part.lef"
 gds = "build/part/results/ihp-sg13g2/tmb_part/base/6_final.gds"
 lib = { slow = "$part_views/tmb_part_slow.lib", fast = "$part_views/tmb_part_fast.lib", typical = "$part_views/tmb_part_typ.lib" }
+
+# The slave treats NONSEQ and SEQ alike, so synthesis keeps only HTRANS[1]
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on NONSEQ or SEQ alike, which HTRANS[1] alone tells apart from IDLE and BUSY"
+
+# Scan flops are swapped in after the floorplan and chained after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains by location"
 
 # Asynchronous inputs
 [[crossing]]

@@ -8,6 +8,7 @@ export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
 TOP_BUILD ?= $(TOP_ROOT)/build/top
 TOP_VIEWS ?= $(TOP_BUILD)/views
+PART_GDS ?= $(TOP_ROOT)/build/part/results/ihp-sg13g2/tmb_part/base/6_final.gds
 
 # Sources and constraints
 # The flow reads its own constraints, which leave the test pins free, and
@@ -57,8 +58,24 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
 
 # Clock tree, with the port budgets measured again on the built tree
+# The tree leaves out the partitions' insertion delay, because post_cts.tcl
+# feeds them from a trunk of its own and balances it against the strips.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_split.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# Global route, with diodes at the partition pins placed first
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
+
+# Fill, without decap cells, which break M1.b here
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final GDS with the partition
+# The partition GDS already holds the memories. Reading their GDS again would
+# add every memory shape a second time to the same cells.
+export ADDITIONAL_GDS = $(PART_GDS)

@@ -1,4 +1,5 @@
-# Picture of the placed top
+# Picture of the top
 
 read_db $::env(TOP_ODB)
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(TOP_IMAGE)
+set width [expr {[info exists ::env(TOP_IMAGE_WIDTH)] ? $::env(TOP_IMAGE_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(TOP_IMAGE)

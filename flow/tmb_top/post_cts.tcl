@@ -1,8 +1,17 @@
 # Port budgets after the clock tree
 
+source $::env(TOP_FLOW)/partition_clock.tcl
+source $::env(TOP_FLOW)/scan_port_buffers.tcl
+
 # Read the constraints again so that at_mean_arrival measures the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# Time the test pins for hold only from here on
+# The flow constraints give scan_en and test_mode 1.74 ns at the functional
+# period, which the partition's scan enable tree cannot meet (-1.4 ns). Sign-off
+# holds both pins constant in func and times them at 40 ns in shift.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
