@@ -69,3 +69,19 @@ build/sky130/tmb_top.v: $(wildcard rtl/*.sv rtl/part/*.sv rtl/top/*.sv rtl/tech/
 sky130-sta: sky130-synth
 	@echo "sky130: timing at ss, 1.60 V, 100 C"
 	SKY130_OUT=build/sky130 openroad -no_splash -exit -threads 4 flow/tmb_sky130/sta.tcl
+
+# Every level from a clean checkout to GDS, then sign-off and the project's checks.
+# It takes hours, so it runs outside CI. Every step runs even after a failure, and the
+# target fails at the end if any did.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in part-final part-views part-signoff top-final top-signoff top-checks sky130-sta \
+	            check-scan-part check-scan-top check-xprop check-flat-timing check-idle-power; do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff: sky130 reference"; \
+	signoff run signoff/tmb_sky130.toml -j $(SIGNOFF_CORES) --only function,logic,timing || failed="$$failed sky130"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
