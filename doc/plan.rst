@@ -516,6 +516,14 @@ view (``TT_1p8V_25C``), so every path into or out of them carries the 10%
 derate for typical-only views, and any figure that rests on them is an
 estimate. The reference is not placed or routed.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c022f28``. Its coverage (100% of lines and 99.5%
+of branches over the twelve testbench runs) is held in CI from then on. A later
+change to the RTL needs a reason from a report, a review or a failing test, and
+the run record that gives it.
+
 Planned figures
 ---------------
 

@@ -85,3 +85,11 @@ signoff:
 	signoff run signoff/tmb_sky130.toml -j $(SIGNOFF_CORES) --only function,logic,timing || failed="$$failed sky130"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
+
+# Reduced layout pictures for the documents, from the flows' own pictures
+.PHONY: doc-images
+doc-images:
+	convert build/top/routed.png -resize 900x doc/images/tmb_top_routed.png
+	convert build/top/placed.png -resize 900x doc/images/tmb_top_placed.png
+	convert build/part/tmb_part_base_6_final.png -resize 400x doc/images/tmb_part_routed.png
+	convert build/part/tmb_part_base_3_place.png -resize 400x doc/images/tmb_part_placed.png
