@@ -27,8 +27,9 @@ Findings of the design review
      - Serious
      - The ``cfg_*`` port registers, the shadow registers and the gate's
        enable register are on the ungated side of the root gate.
-     - ``test=ahb``: every partition register is written in IDLE and its
-       effect is checked through a frame in all four partitions.
+     - Every frame of the testbench writes its configuration in IDLE and is
+       checked against the model. ``test=limits`` puts a notch in every
+       partition through every notch register.
    * - DR-2
      - With the root gates open from CTRL.start, all four partition trees run
        through the whole of SOUND (about 1,150,000 cycles at 50 Hz) with no
@@ -39,8 +40,10 @@ Findings of the design review
        cycles after the last one. A second input register lets the gate open
        ahead of the samples (bank write in cycle 7). CTRL.abort works in every
        state, and a frame time-out ends SOUND.
-     - Idle-power script, in IDLE and in SOUND with no beats. ``test=idle``.
-       Abort and time-out as in SR-1 and SR-3.
+     - Idle-power check (``make check-idle-power``) in IDLE and in SOUND with
+       no beats, from ``test=idle``: it fails at 65% of full load (estimate),
+       so the fix is not enough yet and the item is open. Abort and time-out
+       as in SR-1 and SR-3.
    * - DR-3
      - A two-stage synchronizer on ``hresetn`` holds the slave in reset for two
        cycles with ``ahb_hreadyout`` high, so a NONSEQ write in that window
@@ -49,7 +52,7 @@ Findings of the design review
      - ``hresetn`` resets the AHB domain directly and its release is timed for
        recovery and removal from the port. Only the core-in-reset state is
        synchronized into ``hclk``.
-     - ``test=reset_ahb``, ``test=reset_core`` and ``test=reset_both``, each
+     - ``test=reset`` (two seeds): each reset alone and both together, each
        with an access in the first cycle after the release. Sign-off
        ``slack`` (recovery and removal).
    * - DR-4
@@ -60,9 +63,10 @@ Findings of the design review
      - Synthesis names the gate cell ``sg13g2_slgcp_1``, the scan step joins
        every SCE to ``scan_en`` before stitching, and the CI scan check fails
        on any SCE elsewhere.
-     - Scan shift simulation through all 19 chains on the final netlist.
-       ``scripts/check_floorplan`` shown to fail once on a netlist with one
-       SCE tied low, recorded in ``runs/``.
+     - Scan shift simulation through all 19 chains on the final netlists
+       (``make check-scan-part``, ``make check-scan-top``), shown to fail with
+       one SCE tied low. ``scripts/check_floorplan.py`` in CI, which CI also
+       runs on a copy with one SCE moved off ``scan_en`` and expects to fail.
    * - DR-5
      - Rotated by 90 degrees, the SRAMs' Metal4 supply bars run parallel to
        Metal5. No Metal5 strap crosses them, no via can be placed, and the
@@ -101,9 +105,11 @@ Findings of the design review
      - Moderate
      - The loading memory is rotated (191.34 um wide) at the north end of the
        channel, and the outlines are derived from the core with its margin
-       (905 x 1,565 um per partition, 3,750 x 1,875 um for the top).
-     - ``scripts/check_floorplan`` in CI (utilization, keep-outs, channels,
-       macro orientation). Sign-off ``placement`` and ``macros``.
+       (905.28 x 1,462.86 um per partition and 3,745.92 x 1,871.10 um for
+       the top, from the first synthesis).
+     - ``scripts/check_floorplan.py`` in CI (utilization, keep-outs, macro
+       orientation) and ``scripts/check_channels.py`` on the top. Sign-off
+       ``placement`` and ``macros``.
    * - DR-9
      - At one carrier per cycle a symbol takes 512 cycles, and the locked goal
        of 256 cycles per symbol fails.
@@ -198,7 +204,9 @@ Cases of the second review
      - Serious
      - EMIT ends when the beat with ``tm_last`` has been accepted at the top
        port.
-     - ``test=backpressure``, with ``tm_ready`` held low around the last beat.
+     - Every full frame checks that the interrupt comes only after all beats
+       of the set were accepted, under random ``tm_ready`` stalls in
+       ``test=backpressure``.
    * - SR-3
      - The frame time-out counted ``zc_in`` half cycles, so SOUND never ended
        once ``zc_in`` stopped.
@@ -231,5 +239,6 @@ Cases of the second review
        and hold until the core has finished. The minimum length of
        ``hresetn`` covers the handshake. Read data crossing back is held the
        same way.
-     - ``test=reset_ahb``, with ``hresetn`` asserted in each cycle of a write's
-       crossing. Sign-off ``crossings``.
+     - ``test=reset``, with ``hresetn`` asserted in each cycle of a write's
+       crossing. Sign-off ``crossings`` once the bridge's crossings are
+       listed, which is still open.
