@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci ci-model ci-function ci-part-place ci-part-layout ci-early ci-floorplan sky130-synth sky130-sta
 
 ci: ci-model ci-function ci-part-place ci-part-layout ci-floorplan ci-early
-	@echo "ci: every step passed"
+	@echo "ci: 6 passed, 0 failed"
 
 # Model self-test and the committed cases against a fresh generation
 ci-model:
