@@ -24,3 +24,4 @@ check_flat_timing_1,tmb_top,flat final,0.496,0.000,-0.613,,,,top 6_final with pa
 top_cts_2,tmb_top,clock tree,-0.240,-4.062,0.100,,,415352,second partition release; 9 delay buffers ahead of the strips; scan_en setup dropped after the tree; placement parasitics
 top_grt_2,tmb_top,global route,-0.036,-0.040,0.058,0,,422846,second partition release; func slow setup / fast hold on global-route parasitics; routed in detail
 top_final_3,tmb_top,detailed route and final,0.274,0.000,0.100,0,0,422846,second partition release; func slow setup / fast hold on the flow's SPEF; GDS merged with the partition's second GDS
+part_signoff_3,tmb_part,sign-off,0.581,,-0.019,0,0,316391,variant rev2 with buffered scan outputs; 27 checks pass; one slew pin (bank 1 A_DIN[20]) and 2 hold endpoints at the fast corner
