@@ -4,7 +4,7 @@ This block estimates the channel of a G.hn powerline link over 2,048 carriers in
 
 ![Routed top level: four partitions in a row between the south and north strips](doc/images/tmb_top_routed.png)
 
-The picture shows the routed top level (run `top_final_3`), made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the routed partition and both placed levels.
+The picture shows the routed top level (run `top_final_3`, built on the partition layout of `part_signoff_2`; the partition was rebuilt afterwards as `part_signoff_3` and the top was not), made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the routed partition and both placed levels.
 
 ## Status
 
@@ -18,7 +18,7 @@ Nothing is signed off yet. Both levels are routed to GDS, but no full `signoff r
 | Coverage | Lines 100%, branches 99.5% |
 | Mutants | 28 of 30, and 19 of 20 in control logic (`runs/mutants_1.rst`) |
 | Constraints by mode (`func`, `shift`) | Early sign-off passes on every level |
-| Partition routed, full sign-off | FAIL on `port_buffers` (fixed in the flow, layout not yet rebuilt) and `record`; 25 checks pass (`runs/part_signoff_2.rst`) |
+| Partition routed, full sign-off | FAIL: 27 checks pass, DRC and LVS among them; one slew pin and a 19 ps hold miss at the fast corner remain (`runs/part_signoff_3.rst`) |
 | Top routed, sign-off | Timing, layout, equivalence, structure and LVS pass on `--only` runs; DRC, power, IR, crossings and `levels` open (`runs/top_signoff_1.rst`) |
 | Scan shift, four-state reset, TM2.bR, channels | Pass |
 | Flat timing of the hierarchy | FAIL, hold from the top into the partitions |
@@ -32,8 +32,8 @@ The figures below come from the runs named, made on the sources of commit `c022f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup, slow corner, `func` | 0 ns | +0.496 ns (sign-off, extracted) | `part_signoff_2` |
-| Partition hold, fast corner | 0 ns | +0.003 ns (sign-off, extracted) | `part_signoff_2` |
+| Partition setup, slow corner, `func` | 0 ns | +0.581 ns (sign-off, extracted) | `part_signoff_3` |
+| Partition hold, fast corner | 0 ns | -0.019 ns, 2 of 4,524 endpoints (sign-off, extracted); +0.003 ns on the previous layout | `part_signoff_3`, `part_signoff_2` |
 | Top setup, slow corner, `func` | 0 ns | +0.274 ns on the flow's parasitics; sign-off `slack` passes | `top_final_3` |
 | Top hold, fast corner | 0 ns | +0.100 ns on the flow's parasitics | `top_final_3` |
 | Flat timing, whole hierarchy | 0 ns | setup +0.496 ns, hold -0.613 ns (slow) and -0.290 ns (fast), top into partitions | `check_flat_timing_1` |
