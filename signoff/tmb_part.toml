@@ -1,14 +1,16 @@
 include = "signoff/tmb_part.limits.toml"
 design = "designs/tmb_part.json"
 
-# The routed database by default; CI passes the placed one
+# The routed database by default; CI passes the placed one. -D variant picks another flow
+# variant of the partition (PART_VARIANT).
 [vars]
-odb = "build/part/results/ihp-sg13g2/tmb_part/base/6_final.odb"
+variant = "base"
+odb = "build/part/results/ihp-sg13g2/tmb_part/$variant/6_final.odb"
 
 [files]
-synth = "build/part/results/ihp-sg13g2/tmb_part/base/1_2_yosys.v"
+synth = "build/part/results/ihp-sg13g2/tmb_part/$variant/1_2_yosys.v"
 odb = "$odb"
-gds = "build/part/results/ihp-sg13g2/tmb_part/base/6_final.gds"
+gds = "build/part/results/ihp-sg13g2/tmb_part/$variant/6_final.gds"
 
 # Modes
 [[mode]]
