@@ -3,6 +3,7 @@
   "files": [
     "rtl/tmb_pkg.sv",
     "rtl/tech/sky130/tmb_clock_gate.sv",
+    "rtl/tech/sky130/tmb_gate_enable.sv",
     "rtl/tech/sky130/tmb_ram_1p.sv",
     "rtl/tech/sky130/tmb_ram_2p.sv",
     "rtl/tech/sky130/tmb_sync.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/tmb_pkg.sv",
     "rtl/tech/ihp/tmb_clock_gate.sv",
+    "rtl/tech/ihp/tmb_gate_enable.sv",
     "rtl/tech/ihp/tmb_ram_1p.sv",
     "rtl/tech/ihp/tmb_ram_2p.sv",
     "rtl/tech/ihp/tmb_sync.sv",

@@ -37,7 +37,7 @@ module tmb_part
   output logic [3:0]                              scan_out
 );
 
-  logic                                        active_q;
+  logic                                        root_enable;
   logic                                        gclk;
   logic                                        load_q;
   logic                                        emit_q;
@@ -72,25 +72,32 @@ module tmb_part
   logic [8:0]                                  fetch_addr;
   logic [31:0]                                 fetch_data;
 
-  // Register the gate enable and the commands ahead of the root gate. A
-  // command that arrives in the first cycle of ctl_active is then still seen.
+  // Register the commands ahead of the root gate
+  // A command that arrives in the first cycle of ctl_active is then still seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q <= 1'b0;
       load_q <= 1'b0;
       emit_q <= 1'b0;
       abort_q <= 1'b0;
     end else begin
-      active_q <= ctl_active;
       load_q <= ctl_load;
       emit_q <= ctl_emit;
       abort_q <= ctl_abort;
     end
   end
 
+  // Open the root gate for activity and for configuration writes
+  tmb_gate_enable u_root_enable (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .active       (ctl_active),
+    .config_write (cfg_wr),
+    .enable       (root_enable)
+  );
+
   tmb_clock_gate u_root_gate (
     .clk     (clk),
-    .enable  (active_q),
+    .enable  (root_enable),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -98,6 +105,7 @@ module tmb_part
   // Configuration copies
   tmb_part_config u_config (
     .clk          (clk),
+    .gclk         (gclk),
     .rst_n        (rst_n),
     .cfg_wr       (cfg_wr),
     .cfg_addr     (cfg_addr),

@@ -4,6 +4,7 @@ module tmb_part_config
   import tmb_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             gclk,
   input  logic                             rst_n,
   input  logic                             cfg_wr,
   input  logic [5:0]                       cfg_addr,
@@ -22,22 +23,27 @@ module tmb_part_config
   logic [31:0] data_q;
 
   // Register the configuration bus
+  // Address and data load only on a write, so their clock is gated in idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
       addr_q <= '0;
     end else begin
       write_q <= cfg_wr;
-      addr_q <= cfg_addr;
+      if (cfg_wr) begin
+        addr_q <= cfg_addr;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    data_q <= cfg_data;
+    if (cfg_wr) begin
+      data_q <= cfg_data;
+    end
   end
 
   // Error power shift
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       eps_shift <= '0;
     end else if (write_q && addr_q == REG_EPS_SHIFT) begin
@@ -46,7 +52,7 @@ module tmb_part_config
   end
 
   // Margin
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       margin <= '0;
     end else if (write_q && addr_q == REG_MARGIN) begin
@@ -55,7 +61,7 @@ module tmb_part_config
   end
 
   // Bit cap
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       bit_cap <= LOAD_BITS'(MAX_BITS);
     end else if (write_q && addr_q == REG_BIT_CAP) begin
@@ -65,7 +71,7 @@ module tmb_part_config
 
   // Thresholds, four to a register
   for (genvar r = 0; r < THRESHOLDS / 4; r++) begin : g_threshold
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         thresholds[4*r+3:4*r] <= '0;
       end else if (write_q && addr_q == REG_THR0 + 6'(r)) begin
@@ -76,7 +82,7 @@ module tmb_part_config
 
   // Notch ranges
   for (genvar n = 0; n < NOTCHES; n++) begin : g_notch
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         notch_enable[n] <= 1'b0;
         notch_first[n] <= '0;
