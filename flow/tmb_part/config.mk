@@ -40,10 +40,10 @@ export NUM_CORES = 8
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_SCRIPT = $(PART_FLOW)/synth.tcl
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
-export PART_CLOCK_GATE_MIN_FLOPS = 4
+export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
 export PART_WIDTH = 905.28
@@ -77,14 +77,20 @@ export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
+# Small buffers only, since buf_16 chains were most of the idle clock power. The spacing is the
+# optimum repeater distance of a buf_4 or buf_8 on the clock wire's RC (about 200 um).
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PART_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
 export PART_READ_ADVANCE = 0.3
 export PART_READ_INPUT_SLACK = 1.0
-export PART_ENABLE_CLOCK_REACH = 100
+# Sign-off counts more port registers than post_cts.tcl finds within a few cells of a port, and
+# their mean arrival read 0.3 to 0.4 ns earlier (2.886 ns against 3.2 to 3.3 ns at the slow corner).
+# The ungated registers aim 0.3 ns before the flow's own mean, inside the 0.5 ns band of both.
+export PART_UNGATED_ADVANCE = 0.3
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/pre_global_route.tcl

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--ties", type=int, default=0, help="tie cells that the floorplan adds")
     parser.add_argument("--floorplan-log", help="2_1_floorplan.log, to count the tie cells from")
     parser.add_argument("--growth", type=float, default=0.20, help="area added by tree and repair")
+    parser.add_argument("--final-area", type=float, help="cell area measured at a final layout, fill excluded, in um2")
     parser.add_argument("--utilization", type=float, default=0.54)
     parser.add_argument("--margin", type=float, default=17.5)
     parser.add_argument("--width", type=float, default=905.28, help="partition width kept for the top's row")
@@ -85,6 +86,12 @@ def main():
     ties = args.ties * areas["sg13g2_tiehi"]
     start = area_bare + scan + ties
     final = start * (1.0 + args.growth)
+
+    # Take the growth from a final layout where one exists
+    # Tree, hold buffers and diodes grew a first layout by 28%, not the 20% assumed from synthesis.
+    if args.final_area:
+        args.growth = args.final_area / start - 1.0
+        final = args.final_area
 
     # Free area and macro footprints
     bank_width, bank_height = macro_size(BANK)

@@ -1,5 +1,8 @@
 # After clock tree synthesis
 
+source $::env(PROJECT_ROOT)/scripts/clock_fanout.tcl
+detailed_placement
+
 # Time ports against the built tree
 # SDC_FILE is gone by this stage, so the constraints come from PART_SDC.
 set ::clock_tree_built 1
@@ -31,26 +34,121 @@ if {$location ne $::root_gate_location} {
   error "post_cts: the tree builder moved [get_full_name $root_gate] from $::root_gate_location to $location"
 }
 
-# Give the root gate's enable register a clock buffer of its own
-# The tree builder clustered it with configuration registers at the north edge, 1.35 mm away, and
-# its clock pin saw 250 ps of slew at the typical corner. A buffer beside it keeps the register's
-# arrival near the other port registers, which clocking it with the gate would not.
-set enable_register [driver_cell [pin_named $root_gate GATE]]
-set register_clock [pin_named $enable_register CLK]
-if {$register_clock eq ""} {
+# Give each register on the ungated side a clock buffer of its own
+# The ungated side is a handful of registers spread from the south edge (the
+# gate's enable register) to the north edge (configuration and command
+# registers), and the tree builder strings them on one long net balanced
+# against the gated side: 250 ps of slew at the typical corner, and the enable
+# register 0.65 ns after the mean of the port registers. Each one is fed by a
+# buffer beside it, from the net up its clock path whose arrival then comes
+# nearest the mean arrival of the port registers behind the root gate, less
+# PART_UNGATED_ADVANCE.
+if {[pin_named [driver_cell [pin_named $root_gate GATE]] CLK] eq ""} {
   error "post_cts: the root gate's enable does not come from a register"
 }
-set leaf [get_nets -of_objects $register_clock]
-lassign [[sta::sta_to_db_inst $enable_register] getLocation] x y
-lassign [[sta::sta_to_db_inst [driver_cell $register_clock]] getLocation] leaf_x leaf_y
-set reach [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-if {$reach > $::env(PART_ENABLE_CLOCK_REACH)} {
-  set um [expr {1.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] * $um}]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $leaf -load_pins $register_clock \
-    -location [list [expr {$x * $um}] [expr {$y * $um + $row_height}]] -buffer_name enable_clock_buffer -net_name enable_clock
-  puts [format "post_cts: %s gets its own clock buffer, %.0f um from its leaf buffer" [get_full_name $enable_register] $reach]
+set um [expr {1.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] * $um}]
+set port_cells {}
+foreach port [concat [get_ports -filter "direction==input"] [get_ports -filter "direction==output"]] {
+  set name [get_name $port]
+  if {$name in {clk rst_n scan_en test_mode} || [string match scan_* $name]} {
+    continue
+  }
+  set nets [get_nets -quiet $name]
+  set inward [expr {[get_property $port direction] eq "input"}]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach pin [get_pins -of_objects $nets -filter [expr {$inward ? "direction==input" : "direction==output"}]] {
+      set cell [get_cells -of_objects $pin]
+      if {[pin_named $cell CLK] ne ""} {
+        lappend port_cells [get_full_name $cell]
+      } elseif {![[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter [expr {$inward ? "direction==output" : "direction==input"}]]]
+      }
+    }
+    set nets $next
+  }
 }
+set port_cells [lsort -unique $port_cells]
+set gated {}
+set ungated {}
+foreach clock_pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $clock_pin]
+  if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+    continue
+  }
+  set path {}
+  set net [get_nets -of_objects $clock_pin]
+  set source port
+  while {1} {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+      break
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    if {[get_property $driver_cell ref_name] eq "sg13g2_slgcp_1"} {
+      set source gate
+      break
+    }
+    lappend path $net
+    set net [get_nets -of_objects [pin_named $driver_cell A]]
+  }
+  if {$source eq "gate"} {
+    if {[lsearch -exact -sorted $port_cells [get_full_name $cell]] >= 0} {
+      lappend gated [get_property $clock_pin arrival_max_rise]
+    }
+  } else {
+    lappend ungated [list $clock_pin $path]
+  }
+}
+if {![llength $gated]} {
+  error "post_cts: no port register found behind the root gate"
+}
+set target [expr {[tcl::mathfunc::double [expr [join $gated +]]] / [llength $gated] - $::env(PART_UNGATED_ADVANCE)}]
+set buffer_delay 0.3
+set index 0
+foreach entry $ungated {
+  lassign $entry clock_pin path
+  set best ""
+  foreach net $path {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set arrival [get_property [lindex [get_pins -of_objects $net -filter "direction==input"] 0] arrival_max_rise]
+    if {$best eq "" || abs($arrival + $buffer_delay - $target) < abs($best_arrival + $buffer_delay - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set old_net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set name register_clock_buffer_$index
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [sta::sta_to_db_net $best]
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  $buffer setLocation $x [expr {round($y + $row_height / $um)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+
+  # Remove tree buffers left without a load
+  while {[llength [$old_net getITerms]] == 1} {
+    set stale [[lindex [$old_net getITerms] 0] getInst]
+    set upper_net [[$stale findITerm A] getNet]
+    odb::dbInst_destroy $stale
+    odb::dbNet_destroy $old_net
+    set old_net $upper_net
+  }
+  estimate_parasitics -placement
+  puts [format "post_cts: %s fed from %s at %.3f ns, target %.3f ns" \
+    [get_full_name $clock_pin] [get_full_name $best] $best_arrival $target]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Clock each memory's read port ahead of its capture registers
