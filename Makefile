@@ -73,7 +73,8 @@ part-report:
 
 part-outline:
 	python3 flow/tmb_part/outline.py --stat $(PART_REPORTS)/synth_stat.txt \
-		--floorplan-log $(PART_WORK)/logs/ihp-sg13g2/tmb_part/$(PART_VARIANT)/2_1_floorplan.log
+		--floorplan-log $(PART_WORK)/logs/ihp-sg13g2/tmb_part/$(PART_VARIANT)/2_1_floorplan.log \
+		$(if $(PART_FINAL_AREA),--final-area $(PART_FINAL_AREA))
 
 part-clean:
 	$(ORFS_PART) clean_all
@@ -85,3 +86,4 @@ part-orfs-%:
 -include flow/top.mk
 -include flow/ci.mk
 -include flow/checks.mk
+-include flow/handoff.mk
