@@ -77,7 +77,7 @@ sky130-sta: sky130-synth
 # to build/signoff_steps, and the target fails at the end if any step did.
 SIGNOFF_STEPS := part-final part-views part-signoff check-utilization check-scan-part \
 	top-final top-signoff top-checks check-scan-top check-xprop check-flat-timing check-idle-power \
-	sky130-sta sky130-signoff
+	sky130-sta sky130-signoff handoff check-handoff
 SIGNOFF_STEP_DIR := $(CURDIR)/build/signoff_steps
 
 .PHONY: signoff signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
@@ -104,6 +104,8 @@ step-top-checks step-check-scan-top step-check-xprop: step-top-final
 step-check-flat-timing: step-top-signoff step-part-signoff
 step-check-idle-power: step-top-final
 step-sky130-signoff: step-sky130-sta
+step-handoff: step-top-signoff step-part-signoff
+step-check-handoff: step-handoff
 
 # Each step records its status instead of stopping the others
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:

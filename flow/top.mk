@@ -21,7 +21,7 @@ PART_FINAL_VIEWS := $(abspath build/part/views)
 TOP_VIEWS ?= $(if $(wildcard $(PART_FINAL_VIEWS)/tmb_part.lef),$(PART_FINAL_VIEWS),$(TOP_BUILD)/views)
 PART_GDS ?= $(abspath build/part)/results/ihp-sg13g2/tmb_part/base/6_final.gds
 
-TOP_VERILOG_FILES ?= $(abspath rtl/tmb_pkg.sv rtl/tech/ihp/tmb_sync.sv $(wildcard rtl/top/*.sv))
+TOP_VERILOG_FILES ?= $(abspath rtl/tmb_pkg.sv rtl/tech/ihp/tmb_sync.sv rtl/tech/ihp/tmb_clock_gate.sv $(wildcard rtl/top/*.sv))
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(TOP_VARIANT) TOP_BUILD=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \

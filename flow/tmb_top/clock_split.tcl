@@ -11,13 +11,18 @@ set bottom [[[lindex $parts 0] getBBox] yMin]
 set top [[[lindex $parts 0] getBBox] yMax]
 set core [$block getCoreArea]
 
-# Sort the loads of the clock port, partitions with the south strip
+# Sort the loads of the clock port by strip
+# The partitions leave the clock net here, so that the tree builder balances
+# the strips and their gated branches without them. post_cts.tcl feeds them
+# from a trunk of their own.
 set clock [[$block findBTerm clk] getNet]
 set loads(south) {}
 set loads(north) {}
 foreach iterm [$clock getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock] || [[$inst getBBox] yMin] < $bottom} {
+  if {[[$inst getMaster] isBlock]} {
+    $iterm disconnect
+  } elseif {[[$inst getBBox] yMin] < $bottom} {
     lappend loads(south) $iterm
   } else {
     lappend loads(north) $iterm
@@ -43,4 +48,32 @@ foreach strip {south north} {
   $buffer setPlacementStatus PLACED
   puts "clock_split: [llength $loads($strip)] loads on clk_$strip"
 }
+
+# Move each clock gate to the middle of its registers
+# The gate cell is weak, and the placer keeps it near its enable logic. Left
+# there, it drove up to 1.1 mm of wire to the root of its own tree, with 1 ns
+# of slew at the slow corner.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "clock_split: $moved clock gates moved to the middle of their registers"
 detailed_placement

@@ -6,6 +6,7 @@ export PLATFORM = ihp-sg13g2
 
 export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+export PROJECT_ROOT := $(TOP_ROOT)
 TOP_BUILD ?= $(TOP_ROOT)/build/top
 TOP_VIEWS ?= $(TOP_BUILD)/views
 PART_GDS ?= $(TOP_ROOT)/build/part/results/ihp-sg13g2/tmb_part/base/6_final.gds
@@ -28,8 +29,10 @@ export ADDITIONAL_FAST_LIBS = $(TOP_VIEWS)/tmb_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(TOP_VIEWS)/tmb_part_typ.lib
 export CORNERS = slow fast
 
-# Synthesis, mapped for the slow corner
+# Synthesis, mapped for the slow corner, with the partition's clock-gating step
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export SYNTH_SCRIPT = $(TOP_ROOT)/flow/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 4
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
@@ -58,16 +61,22 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
 
 # Clock tree, with the port budgets measured again on the built tree
-# The tree leaves out the partitions' insertion delay, because post_cts.tcl
-# feeds them from a trunk of its own and balances it against the strips.
+# The partitions are off the clock net while the tree is built, because
+# post_cts.tcl feeds them from a trunk of its own and balances it against the
+# strips. The tree builder balances the strips' gated branches against their
+# ungated registers, and takes small buffers only, spaced as in the partition.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-buf_list "$(CTS_BUF_LIST)"
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_split.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Sign-off read the strip crossing of the scan chains 0.06 ns worse than the
+# flow's final report at a margin of 0.03 (run top_route_4).
+export HOLD_SLACK_MARGIN = 0.1
 
 # Global route, with diodes at the partition pins placed first
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl

@@ -11,10 +11,10 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 set step 470.0
 
 # Add a buffer at x y (um) that takes its input from net and return the net it drives
-proc add_buffer {net name x y} {
+proc add_buffer {net name x y {master sg13g2_buf_16}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -93,18 +93,112 @@ proc partition_latency {parts} {
   return [expr {[mean $arrivals] + [mean $paths]}]
 }
 
-# Return the mean arrival at the top's own clk registers
-proc register_latency {} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+
+# Return the registers within a few cells of a port, searched through the netlist
+proc port_registers {port direction} {
+  set found {}
+  set nets [list [$port getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend found $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
     }
+    set nets [lsort -unique $next]
   }
-  return [mean $arrivals]
+  return $found
 }
 
-# Balance the partitions' own registers against the top's on average
+# Return the mean arrival of the clk registers on port paths in each strip, as south north
+proc strip_port_latency {bottom} {
+  set skip {clk hclk rst_n hresetn scan_en test_mode}
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name in $skip || [string match scan_* $name] || [string match ahb_* $name] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend registers {*}[port_registers $bterm [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]]
+  }
+  set arrivals(south) {}
+  set arrivals(north) {}
+  foreach inst [lsort -unique $registers] {
+    set pin [get_pins [$inst getName]/CLK]
+    set strip [expr {[[$inst getBBox] yMin] < $bottom ? "south" : "north"}]
+    lappend arrivals($strip) [get_property $pin arrival_max_rise]
+  }
+  return [list [mean $arrivals(south)] [mean $arrivals(north)] [llength $arrivals(south)] [llength $arrivals(north)]]
+}
+
+# Return the mean arrival of the top's clk registers on port paths
+proc register_latency {bottom} {
+  lassign [strip_port_latency $bottom] south north south_count north_count
+  return [expr {($south * $south_count + $north * $north_count) / double($south_count + $north_count)}]
+}
+
+# Bring the strips' port registers to one arrival
+# Each strip's tree is built on its own, and the south strip's input registers
+# came out 0.57 ns ahead of the mean of all port registers. Small buffers go
+# ahead of the earlier strip's driver until the two means are within 0.1 ns,
+# and the last one comes out again if it overshoots further than it helped.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set bottom [[[lindex $parts 0] getBBox] yMin]
+lassign [strip_port_latency $bottom] south north
+set early [expr {$south < $north ? "south" : "north"}]
+set gap [expr {abs($south - $north)}]
+set strip_delays 0
+while {$gap > 0.1 && $strip_delays < 12} {
+  set driver [$block findInst clock_$early]
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  lassign [$driver getLocation] x_driver y_driver
+  set name strip_delay_${early}_$strip_delays
+  $input disconnect
+  $input connect [add_buffer $net $name [expr {$x_driver / double($dbu) + 4.0 * ($strip_delays + 1)}] \
+    [expr {$y_driver / double($dbu)}] sg13g2_buf_4]
+  incr strip_delays
+  estimate_parasitics -placement
+  lassign [strip_port_latency $bottom] south north
+  set new_gap [expr {$early eq "south" ? $north - $south : $south - $north}]
+  puts [format "partition_clock: %s delayed by %d buffers, port registers at %.3f ns south and %.3f ns north" \
+    $early $strip_delays $south $north]
+  if {$new_gap < 0} {
+    if {-$new_gap > $gap} {
+      set buffer [$block findInst $name]
+      set buffered [[$buffer findITerm X] getNet]
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered
+      incr strip_delays -1
+      estimate_parasitics -placement
+    }
+    break
+  }
+  set gap $new_gap
+}
+lassign [strip_port_latency $bottom] south north south_count north_count
+puts [format "partition_clock: %d strip delay buffers, %d port registers at %.3f ns south and %d at %.3f ns north (slow)" \
+  $strip_delays $south_count $south $north_count $north]
+
+# Balance the partitions' own registers against the top's port registers
 # Each step adds one buffer, ahead of the trunk root while the partitions are
 # early, or ahead of the strips' tree while they are late. Arrivals are the
 # slow corner's.
@@ -117,7 +211,7 @@ set tree_delays 0
 set step_limit 30
 while {$trunk_delays + $tree_delays < $step_limit} {
   set latency [partition_latency $parts]
-  set target [register_latency]
+  set target [register_latency $bottom]
   if {$latency < $target - 0.06} {
     set net [$root_input getNet]
     $root_input disconnect
@@ -140,4 +234,4 @@ while {$trunk_delays + $tree_delays < $step_limit} {
   estimate_parasitics -placement
 }
 puts [format "partition_clock: %d delay buffers on the trunk, %d ahead of the strips, partition registers at %.3f ns, top registers at %.3f ns (slow)" \
-  $trunk_delays $tree_delays [partition_latency $parts] [register_latency]]
+  $trunk_delays $tree_delays [partition_latency $parts] [register_latency $bottom]]

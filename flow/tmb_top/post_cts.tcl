@@ -1,5 +1,6 @@
 # Port budgets after the clock tree
 
+source $::env(PROJECT_ROOT)/scripts/clock_fanout.tcl
 source $::env(TOP_FLOW)/partition_clock.tcl
 source $::env(TOP_FLOW)/scan_port_buffers.tcl
 

@@ -20,7 +20,8 @@ module tmb_collector
   output logic [1:0]                   tm_map,
   output logic [5:0]                   tm_beat,
   output logic                         tm_last,
-  output logic                         set_done
+  output logic                         set_done,
+  input  logic                         scan_en
 );
 
   logic [PARTITIONS-1:0]         beat_valid;
@@ -44,10 +45,26 @@ module tmb_collector
   logic [5:0]                    skid_beat;
   logic                          skid_last;
   logic                          accepted;
+  logic [PARTITIONS-1:0]         lane_changing;
+  logic                          gate_enable;
+  logic                          gclk;
+
+  // Clock only while something moves or a beat is offered
+  // The gate also stays open while a beat waits for tm_ready. Opening it on acceptance alone put
+  // the tm_ready port on the gate's enable, and the gate's clock runs 2.5 ns ahead of the port
+  // registers that the 4.3 ns input budget counts from.
+  assign gate_enable = !rst_n | start | flush | take | tm_valid | (|lane_changing);
+
+  tmb_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (gate_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_lane
     tmb_collector_lane u_lane (
-      .clk        (clk),
+      .clk        (gclk),
       .rst_n      (rst_n),
       .open       (open),
       .flush      (flush),
@@ -60,7 +77,8 @@ module tmb_collector
       .beat_data  (beat_data[p]),
       .beat_map   (beat_map[p]),
       .beat_quad  (beat_quad[p]),
-      .beat_take  (beat_take[p])
+      .beat_take  (beat_take[p]),
+      .changing   (lane_changing[p])
     );
   end
 
@@ -90,7 +108,7 @@ module tmb_collector
   assign next_beat = {chosen, beat_quad[chosen]};
   assign next_last = sent == final_beat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
       sent <= '0;
@@ -107,7 +125,7 @@ module tmb_collector
   assign accepted = tm_valid & tm_ready;
   assign set_done = accepted & tm_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       tm_valid <= 1'b0;
       tm_map <= '0;
@@ -148,7 +166,7 @@ module tmb_collector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!tm_valid | accepted) begin
       if (skid_valid) begin
         tm_data <= skid_data;

@@ -14,7 +14,8 @@ module tmb_collector_lane (
   output logic [127:0] beat_data,
   output logic [1:0]   beat_map,
   output logic [3:0]   beat_quad,
-  input  logic         beat_take
+  input  logic         beat_take,
+  output logic         changing
 );
 
   logic             ready_seen;
@@ -30,6 +31,7 @@ module tmb_collector_lane (
   logic             pop;
   logic             fill;
   logic [39:0]      word;
+  logic             ready_next;
 
   // Mirror the partition copy of tmo_ready
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,13 +80,13 @@ module tmb_collector_lane (
   end
 
   // Drop ready while two more transfers could still arrive
+  assign ready_next = !open | (({1'b0, count_next} + {2'b00, tmo_ready}) <= 3'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tmo_ready <= 1'b1;
-    end else if (!open) begin
-      tmo_ready <= 1'b1;
     end else begin
-      tmo_ready <= ({1'b0, count_next} + {2'b00, tmo_ready}) <= 3'd1;
+      tmo_ready <= ready_next;
     end
   end
 
@@ -117,5 +119,9 @@ module tmb_collector_lane (
       end
     end
   end
+
+  // Report every cycle in which a register of the lane changes
+  // The collector clears the lane on flush and takes its beat, so those two are left out here.
+  assign changing = arrival | pop | (ready_next != tmo_ready) | (ready_seen != tmo_ready);
 
 endmodule

@@ -14,7 +14,8 @@ module tmb_merge
   output logic                                  done,
   output logic [SLOTS-2:0][14:0]                distance,
   output logic [SLOTS-2:0]                      map_ends,
-  output logic [2:0]                            map_count
+  output logic [2:0]                            map_count,
+  input  logic                                  scan_en
 );
 
   localparam int KEEP = MAPS - 1;
@@ -34,11 +35,26 @@ module tmb_merge
   logic [KEEP-1:0][14:0]                           kept_distance;
   logic [KEEP-1:0]                                 beaten;
   logic                                            above;
+  logic                                            gate_enable;
+  logic                                            gclk;
+
+  // Clock for a partial in LOAD and while the sum and selection run in MERGE
+  // The enable follows the pipeline rather than the state, because a pass started in MERGE still
+  // runs to its end and writes DIST and MAPS after an abort has returned the sequencer to IDLE.
+  assign gate_enable = !rst_n | (capture & (|dst_valid)) | start | summing | candidate_valid
+                     | last_candidate | finishing | done;
+
+  tmb_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (gate_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
   // Store each partition partial at its boundary
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partial
     for (genvar s = 0; s < SLOTS - 1; s++) begin : g_boundary
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gclk) begin
         if (capture & dst_valid[p] & (dst_index[p] == 3'(s))) begin
           partial[p][s] <= dst_data[p];
         end
@@ -58,7 +74,7 @@ module tmb_merge
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       summing <= 1'b0;
       step <= '0;
@@ -95,7 +111,7 @@ module tmb_merge
     assign beaten[k] = kept_valid[k] & (kept_distance[k] >= candidate_distance);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= '0;
       kept_index <= '0;
@@ -122,7 +138,7 @@ module tmb_merge
   end
 
   // Turn the kept boundaries into map ends
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       map_ends <= '0;

@@ -246,7 +246,8 @@ module tmb_top
     .traffic_idle  (traffic_idle),
     .malformed     (malformed),
     .dropped       (dropped),
-    .accepted      (accepted)
+    .accepted      (accepted),
+    .scan_en       (scan_en)
   );
 
   // Merge decision and collector, north strip
@@ -262,7 +263,8 @@ module tmb_top
     .done      (merge_done),
     .distance  (distance),
     .map_ends  (map_ends),
-    .map_count (map_count)
+    .map_count (map_count),
+    .scan_en   (scan_en)
   );
 
   tmb_collector u_collector (
@@ -283,7 +285,8 @@ module tmb_top
     .tm_map    (tm_map),
     .tm_beat   (tm_beat),
     .tm_last   (tm_last),
-    .set_done  (set_done)
+    .set_done  (set_done),
+    .scan_en   (scan_en)
   );
 
   // Partition 0
