@@ -19,18 +19,36 @@ RUNS_DEFAULT=(
   "+test=abort"
   "+test=reset +seed=1"
   "+test=reset +seed=2"
+  "+test=gaps"
+  "+test=restart"
 )
 
-# pick the kits (ihp, sky130 or both) and the runs (plusargs strings, default all)
+# pick the kits (ihp, sky130, both, or random for ihp from random starts) and the runs (plusargs strings)
 TECHS=${1:-ihp}
 shift || true
+RANDOM_START=0
+if [ "$TECHS" = random ]; then
+  RANDOM_START=1
+  TECHS=ihp
+fi
 if [ "$TECHS" = both ]; then
   TECHS="ihp sky130"
 fi
 if [ $# -gt 0 ]; then
   RUNS=("$@")
+elif [ $RANDOM_START = 1 ]; then
+  RUNS=("+test=ahb")
 else
   RUNS=("${RUNS_DEFAULT[@]}")
+fi
+
+# A random start fills every register, latch and memory with random values at power-up, as a
+# netlist simulation does, and runs each entry once for each Verilator seed.
+X_FLAGS=()
+SEEDS=("")
+if [ $RANDOM_START = 1 ]; then
+  X_FLAGS=(--x-initial unique --x-assign unique)
+  read -r -a SEEDS <<< "${START_SEEDS:-1 2 3 4 5 6 7 8 9 10}"
 fi
 
 # list the kit models
@@ -64,8 +82,12 @@ rtl_files() {
     sed "s#rtl/tech/ihp/#rtl/tech/$tech/#"
 }
 
+any_failed=0
 for tech in $TECHS; do
-  work=build/bench/$tech
+  work=${BENCH_WORK:-build/bench}/$tech
+  if [ $RANDOM_START = 1 ]; then
+    work=${work}_random
+  fi
   mkdir -p "$work"
   echo "== build $tech in $work"
   mapfile -t models < <(kit_models "$tech" "$work")
@@ -73,10 +95,10 @@ for tech in $TECHS; do
 
   # build, unless SKIP_BUILD reuses the last binary
   if [ -z "${SKIP_BUILD:-}" ]; then
-    verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style "${X_FLAGS[@]}" \
       --timescale 1ns/1ps +define+FUNCTIONAL +define+UNIT_DELAY= \
       --top-module tmb_tb -Mdir "$work/obj" -o tmb_tb \
-      "${models[@]}" "${rtl[@]}" tb/tmb_tb.sv > "$work/build.log" 2>&1 || {
+      "${models[@]}" "${rtl[@]}" tb/tmb_tb.sv tb/tmb_gate_check.sv > "$work/build.log" 2>&1 || {
         tail -30 "$work/build.log"
         echo "== build of $tech failed, see $work/build.log"
         exit 1
@@ -88,32 +110,45 @@ for tech in $TECHS; do
   : > "$work/figures.txt"
   failed=0
   for run in "${RUNS[@]}"; do
-    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-    log=$work/$name.log
-    start=$(date +%s.%N)
-    # shellcheck disable=SC2086
-    timeout 600 "$work/obj/tmb_tb" $run +period_ns=$PERIOD_NS > "$log" 2>&1 || true
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    # Verilator closes every run with its own report lines, which begin with "- ".
-    last=$(grep -v '^- ' "$log" | tail -n 1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-      verdict=PASS
-    else
-      verdict=FAIL
-      failed=1
-    fi
-    printf '%-28s %-4s %6.1f s\n' "$name" "$verdict" "$seconds"
-    if [ $verdict = FAIL ]; then
-      grep -m 3 "BENCH FAIL\|%Error" "$log" | sed 's/^/    /'
-    fi
-    grep "^FIGURE" "$log" | sed "s/^/$name /" >> "$work/figures.txt" || true
+    for seed in "${SEEDS[@]}"; do
+      name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+      start_args=""
+      if [ -n "$seed" ]; then
+        name=$name,start=$seed
+        start_args="+verilator+seed+$seed +verilator+rand+reset+2"
+      fi
+      log=$work/$name.log
+      start=$(date +%s.%N)
+      # shellcheck disable=SC2086
+      timeout 600 "$work/obj/tmb_tb" $run $start_args +period_ns=$PERIOD_NS > "$log" 2>&1 || true
+      seconds=$(echo "$(date +%s.%N) - $start" | bc)
+      # Verilator closes every run with its own report lines, which begin with "- ".
+      last=$(grep -v '^- ' "$log" | tail -n 1)
+      if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+        verdict=PASS
+      else
+        verdict=FAIL
+        failed=1
+        any_failed=1
+      fi
+      printf '%-28s %-4s %6.1f s\n' "$name" "$verdict" "$seconds"
+      if [ $verdict = FAIL ]; then
+        grep -m 3 "BENCH FAIL\|%Error" "$log" | sed 's/^/    /'
+      fi
+      grep "^FIGURE" "$log" | sed "s/^/$name /" >> "$work/figures.txt" || true
+    done
   done
   echo "== $tech: $([ $failed = 0 ] && echo all runs pass || echo some runs fail)"
 done
 
+# fail a random-start check on any failed seed
+if [ $RANDOM_START = 1 ] && [ $any_failed = 1 ]; then
+  exit 1
+fi
+
 # compare the cycle counts of both mappings
 if [ "$TECHS" = "ihp sky130" ]; then
-  if diff build/bench/ihp/figures.txt build/bench/sky130/figures.txt; then
+  if diff "${BENCH_WORK:-build/bench}/ihp/figures.txt" "${BENCH_WORK:-build/bench}/sky130/figures.txt"; then
     echo "== figures match between ihp and sky130"
   else
     echo "== figures differ between ihp and sky130"
