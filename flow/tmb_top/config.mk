@@ -77,6 +77,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Sign-off read the strip crossing of the scan chains 0.06 ns worse than the
 # flow's final report at a margin of 0.03 (run top_route_4).
 export HOLD_SLACK_MARGIN = 0.1
+# The clock gates' enables now run from the core reset and from far registers into gates that see
+# the clock up to 2.5 ns early, and the tree trial left +0.046 ns, so repair aims above the
+# global-route to extraction gap.
+export SETUP_SLACK_MARGIN = 0.2
 
 # Global route, with diodes at the partition pins placed first
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
