@@ -242,3 +242,71 @@ Cases of the second review
      - ``test=reset``, with ``hresetn`` asserted in each cycle of a write's
        crossing. Sign-off ``crossings`` once the bridge's crossings are
        listed, which is still open.
+
+Cases of the clock-gating revision
+----------------------------------
+
+The clock structure was changed after the first full pass, which measured
+idle power at 47% of full load. The revision was reviewed in the same way
+before its RTL was written. It supersedes the placement of the shadow
+registers in DR-1: they now sit behind the root gate, which a ``cfg_wr``
+opens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - A gate-level simulation clears an asynchronous-reset register only on
+       a clock or reset edge. When the reset synchronizer powers up at 0, the
+       synchronized reset has no edge, and a register behind a closed gate
+       keeps its random power-up value. ``test=ahb`` then reads random
+       thresholds after power-on.
+     - Serious
+     - Every clock gate at both levels is open while its domain's reset is
+       asserted. Synthesis ORs the asserted reset into the enable of every
+       register group with an asynchronous reset before it inserts the
+       gates. The gates placed in the RTL take the same term, and the
+       partition's root gate is driven from the inverted output of a
+       reset-to-0 flip-flop.
+     - Sign-off ``gatesim`` on the synthesized and final netlists of both
+       levels from random starts. ``scripts/run_bench.sh random`` runs
+       ``test=ahb`` from ten random starts on the RTL.
+   * - CG-2
+     - Gating the input stage on ``eq_valid`` loses the beat count after a
+       one-cycle gap, and a gate over ``smp_valid`` and ``ctl_active`` leaves
+       both stuck at 1 after the last beat, so the root gate never closes.
+     - Serious
+     - The valid bits, ``smp_valid`` and ``ctl_active`` stay ungated. The
+       block gates cover only the data, pair, slot and init fields, and the
+       counter and framing registers get gates from synthesis on their own
+       next-state conditions.
+     - ``test=gaps``: the workload with random one-cycle gaps against the
+       model, and an assertion that each partition's ``ctl_active`` falls
+       within 16 cycles of its last sample.
+   * - CG-3
+     - ``CTRL.start`` clears the collector's beat count and pointer behind a
+       gate that it did not open. After a frame of 4 maps the count stays at
+       256 and every second frame hangs in EMIT.
+     - Serious
+     - A gate's enable is the OR of every condition under which a register
+       behind it changes, ``CTRL.start`` and ``CTRL.abort`` included.
+     - ``test=restart``: three frames back to back with ``CTRL.start``
+       written in DONE, with 4 maps and with 1 map, against the model.
+   * - CG-4
+     - The kit has no plain flip-flop with an asynchronous set. A reset-to-1
+       enable register gets an inverter between the flop and the gate, and
+       the partition flow stops on an enable that does not come straight from
+       a register.
+     - Moderate
+     - The wrapper ``tmb_gate_enable`` places a reset-to-0 ``sg13g2_dfrbp_1``
+       whose ``Q_N`` drives the gate, with D the NOR of ``ctl_active`` and
+       ``cfg_wr``. Its scan twin keeps ``Q_N``, and the flow accepts either
+       output. On sky130 it is a flip-flop set in reset.
+     - The partition flow in CI through global placement, whose floorplan
+       step finds the root gate's driver and places it beside the gate.

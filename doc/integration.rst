@@ -1,26 +1,269 @@
 Integration notes
 =================
 
-The tone-map builder is delivered as one hardened top level, ``tmb_top``, that
-contains four placements of the hardened partition ``tmb_part``. The same RTL
-maps to IHP SG13G2 or to sky130 through the technology wrappers in
-``rtl/tech/ihp`` and ``rtl/tech/sky130``. You choose the kit by the wrapper
-directory that you compile, and nothing else in the RTL changes.
+The tone-map builder reaches you as one hardened block, ``tmb_top``, on IHP
+SG13G2. It runs at 115 MHz and contains its own logic in a south and a north
+strip, four placements of the hardened partition ``tmb_part`` in a row between
+them, and 20 SRAMs, five in each partition. The equalizer stream enters on the
+south edge, and the tone-map stream and the AHB-Lite slave leave on the north
+edge. What the block does at its ports and registers is specified in the
+interface page (Interface of the tone-map builder), and how it is built in the
+plan (Plan of the tone-map builder). The block is not signed off as a whole
+yet. The items that are still open are listed at the end of this page.
+
+Figures on this page name the run record in ``runs/`` that measured them.
+
+Placing the block
+-----------------
+
+The block is 3,745.92 um wide and 1,871.10 um high. Place it with its south
+edge towards the equalizer and its north edge towards the MAC and the AHB
+fabric. It routes signals on Metal2 to TopMetal1 and its supply on Metal1,
+TopMetal1 and TopMetal2. The abstract blocks every layer that the block uses
+over its whole outline, so your signals must route around it.
+
+The partition stays 905.28 x 1,462.86 um. With the smaller clock trees its
+final cell area fell below the 54% that this outline allows, so the top's
+strips stay 147.42 um (south) and 223.02 um (north) high.
+
+Every pin is on Metal4, 0.24 x 0.96 um, on the 0.48 um track grid, with a
+pitch of at least 2.88 um.
+
+===== ================================================ ==================================================
+Edge  Ports                                            Position
+===== ================================================ ==================================================
+South ``eq_data[96p+95:96p]``                          Below partition p, in lane order
+South ``scan_in[4p+3:4p]``                             West of partition p's ``eq_data``
+South ``eq_valid``, ``eq_sop``, ``eq_eop``,            Centred below the channel between partitions 1
+      ``eq_ready``, ``clk``, ``rst_n``, ``scan_en``,   and 2
+      ``test_mode``, ``scan_in[16]``, ``scan_out[16]``
+North ``scan_out[4p+3:4p]``                            From 20 um east of partition p's west edge
+North ``hclk``, ``hresetn``, ``zc_in``, ``ahb_*``,     Over partition 1, ending 60 um short of its east
+      ``scan_in[18:17]``, ``scan_out[18:17]``          edge
+North ``tm_*``                                         Over partition 2, from 60 um east of its west edge
+===== ================================================ ==================================================
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS`` at 1.20 V. The block's supply pins are
+its TopMetal2 straps, which run east to west over the whole block, 4.8 um wide
+on a pitch of 37.8 um, one ``VDD`` and one ``VSS`` strap per pitch. They end on
+a ring of TopMetal1 and TopMetal2 lines, 4.8 um wide with 2 um spaces. Feed
+the straps from the west and east edges, as the plan's IR-drop derivation
+assumes (Plan of the tone-map builder, Floorplan of the top).
+
+Inside, the TopMetal2 straps meet each partition's TopMetal1 supply straps
+(north to south, 4.0 um wide on a pitch of 33.6 um) through vias only. The
+SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and their ``VSS!`` on ``VSS``.
+
+No TopMetal2 line of the block is wider than 4.8 um, so the kit's TM2.bR rule
+does not arise inside it. Where one of your TopMetal2 lines is wider than 5 um
+and runs beside a line of the block for over 50 um, keep them 5 um apart.
+
+The static drop of 3% per rail is used up inside the block, measured from its
+TopMetal2 pins.
+
+============ ====== ================ ==================
+Level        Budget Measured         Run
+============ ====== ================ ==================
+``tmb_part`` 2%     0.076% (0.91 mV) ``make_signoff_1``
+``tmb_top``  1%     0.122% (1.47 mV) ``make_signoff_1``
+============ ====== ================ ==================
+
+The drop of your grid up to the block's pins is not part of this budget.
+
+Clocks and resets
+-----------------
+
+========== =============== ============ =========== ==================================================
+Clock      ``func``        ``shift``    Pin         Domain
+========== =============== ============ =========== ==================================================
+``clk``    115 MHz         25 MHz       South       Everything except the AHB slave
+``hclk``   100 MHz         25 MHz       North       AHB slave, bridge front half, ``ahb_irq``
+========== =============== ============ =========== ==================================================
+
+The two clocks are asynchronous to each other. Setup uncertainty is 3% of the
+period in ``func`` and 1.2 ns in ``shift``, hold uncertainty 50 ps. Port
+budgets count from the mean clock arrival at the block's port registers, and
+sign-off holds those registers within 0.5 ns of that mean. Your clock tree
+must therefore allow for the block's own insertion delay, which its netlist
+and parasitics give. The flow now builds the trees of both levels from
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with buffers about
+200 um apart, and uses ``sg13g2_buf_16`` only in the top's trunk to the
+partition clock pins. The insertion delay of the new layout is given in the
+README.
+
+=========== ============================= ================================ ===========================================
+Reset       Assertion                     Release                          Minimum length
+=========== ============================= ================================ ===========================================
+``rst_n``   Asynchronous                  Through the reset synchronizer    16 cycles of ``clk`` and 16 of ``hclk``,
+                                          on ``clk``                        whichever is longer
+``hresetn`` Asynchronous                  Synchronous to ``hclk``, timed    16 cycles of ``hclk`` and 16 of ``clk``,
+                                          as an AHB input                   whichever is longer
+=========== ============================= ================================ ===========================================
+
+At the functional clocks both minimums are 160 ns (16 cycles of ``hclk``),
+and in shift 640 ns. Each reset must be long enough to clear the bridge
+handshake in the other domain. In test mode the reset synchronizer passes
+``rst_n`` straight through.
+
+While ``rst_n`` is low, every clock gate of the core domain is now held open,
+so the whole core domain is clocked during reset. The partition's root gate is
+driven by the wrapper ``tmb_gate_enable`` (see Memory and clock-cell
+mapping), the top's block gates take the asserted reset into their enables,
+and synthesis adds the asserted reset to the enable of every gate that it
+inserts for registers with an asynchronous reset (``flow/synth.tcl``). Silicon
+would clear these registers through their reset pins anyway. The gates are
+open because the gate-level simulation clears a register only on an edge of
+its clock or reset, and a reset held low from power-up has none.
+
+Ports and budgets
+-----------------
+
+Each budget is the time that your logic may take outside the block, counted
+from the mean clock arrival at the port registers. Every input is assumed to
+be driven by ``sg13g2_buf_4`` and every output to see 20 fF. Minimum delays
+are 0 ns, so the block needs no hold time from you.
+
+=================================== ======== ===================== =============
+Ports                               Clock    ``func``              ``shift``
+=================================== ======== ===================== =============
+``eq_valid``, ``eq_sop``,           ``clk``  3.5 ns                8.0 ns
+``eq_eop``, ``eq_data``,
+``eq_ready``
+``tm_*``                            ``clk``  4.3 ns                8.0 ns
+``ahb_*``                           ``hclk`` 5.0 ns                8.0 ns
+``hresetn``                         ``hclk`` 5.0 ns, recovery      8.0 ns
+                                             and removal
+``scan_in[17:0]``,                  ``clk``  1.74 ns               8.0 ns
+``scan_out[17:0]``
+``scan_in[18]``, ``scan_out[18]``   ``hclk`` 2.0 ns                8.0 ns
+``zc_in``, ``rst_n``                none     8.695 ns maximum      40 ns maximum
+                                             delay, no hold        delay
+``scan_en``, ``test_mode``          none     held at 0             held at 1
+=================================== ======== ===================== =============
+
+Every output is driven from a register. ``zc_in`` enters a two-stage
+synchronizer. The slave treats NONSEQ and SEQ alike, so ``ahb_htrans[0]`` is
+not read.
+
+Scan and test
+-------------
+
+The block has 19 scan chains, and no chain mixes the two clocks. In shift
+mode ``scan_en`` and ``test_mode`` are at 1 and both clocks run at 25 MHz, so
+one tester clock can drive ``clk`` and ``hclk``. Every clock gate has its test
+enable on ``scan_en``, so the gates pass the clock while you shift.
+
+============== ========================== ================= =================================
+Chains         Contents                   Flip-flops        Run
+============== ========================== ================= =================================
+0 to 15        Partition p: 4p to 4p+3    527 or 528 each   ``check_scan_1``
+16 and 17      Core domain of the top     1,651 and 1,652   ``top_cts_3``
+18             AHB domain (``hclk``)      91                ``top_cts_3``
+============== ========================== ================= =================================
+
+The two core chains take the halves of one path that runs along the south
+strip and back along the north strip. The top's RTL is changing now (see Open
+items), so the flow prints the current lengths into ``scan_chains.txt`` under
+each level's reports. The scan shift simulation of every chain passed in run
+``check_scan_1``. The capture cycle was not simulated.
+
+Interrupt and AHB behaviour at reset
+------------------------------------
+
+``ahb_irq`` is a high level from a register on ``hclk``. It is high while
+``CTRL.irq_enable`` is set and any of STATUS bits 4 to 6 (done, timeout,
+malformed) is set, and ``CTRL.start`` or ``CTRL.abort`` clears it. Take it as
+a level-sensitive interrupt.
+
+=========================== ========================================= ==============================================
+Port                        ``hresetn`` low (AHB domain alone)        ``rst_n`` low (core domain alone)
+=========================== ========================================= ==============================================
+``ahb_hreadyout``,          High and OKAY, the slave is idle          The two-cycle ERROR response to every access,
+``ahb_hresp``                                                         the one in flight included, until at most 4
+                                                                      ``hclk`` cycles after the core leaves reset
+``ahb_irq``                 Low, and follows the core's state again   Low within two ``hclk`` cycles, because the
+                            within 4 ``hclk`` cycles of the release   interrupt state resets and passes a two-stage
+                                                                      synchronizer
+``eq_ready``                Unchanged, the core keeps running         Low
+``tm_valid``                Unchanged                                 Low
+=========================== ========================================= ==============================================
+
+A transfer cut off by ``hresetn`` gets no response. A register write in
+flight then either completes intact or has no effect. An access in the first
+cycle after either reset ends is served normally. The full rules are in the
+interface page (Interface of the tone-map builder, Clocks and resets).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+their routed databases, together with ``manifest.csv``, which lists every
+file with its size, SHA-256, source and the step that made it.
+
+=================== ========================================= ===================================================
+View                Levels and corners                        How it is made
+=================== ========================================= ===================================================
+GDS                 ``tmb_part``, ``tmb_top``                 The routed layouts. The top's GDS holds the four
+                                                              partitions and all 20 SRAMs.
+LEF                 ``tmb_part``, ``tmb_top``                 Abstracts with pins, every used layer blocked
+Liberty             ``tmb_part`` at slow, typical and fast    One corner per session, from the flow's own
+                                                              extraction and the partition constraints with
+                                                              the test pins free and no port driving cells
+Verilog             ``tmb_part``, ``tmb_top``                 Final netlists, one without and one with the
+                                                              physical cells (fill, decap, tap, antenna diodes)
+SPEF                ``tmb_part``, ``tmb_top`` at slow,        Sign-off's extraction of the same database, or
+                    typical and fast                          else the flow's single RC model under all three
+                                                              names, as the manifest says
+SDC                 ``func`` and ``shift`` of each level      The constraints each level was closed with
+=================== ========================================= ===================================================
+
+There is no Liberty model of ``tmb_top``. Time it from its netlist and SPEF,
+with the partition's Liberty in place of each partition. Use the netlist with
+physical cells for this, because the extracted nets reach the antenna diodes,
+and a net that is only partly annotated loses its wire load. The slow corner
+is 1.08 V and 125 C, the typical corner 1.20 V and 25 C, and the fast corner
+1.32 V and -40 C. The kit's SRAMs have no -40 C view, so the fast corner pairs
+the cells with the memories' -55 C view.
+
+The sky130 reference is synthesized only. Its hand-off is the synthesized
+netlist with its cell count and worst slack (Plan of the tone-map builder,
+Sky130 reference).
 
 Memory and clock-cell mapping
 -----------------------------
 
-================== ========================================== ================================================
-Wrapper            IHP SG13G2                                 sky130 reference
-================== ========================================== ================================================
-``tmb_ram_2p``     ``RM_IHPSG13_2P_512x32_c2_bm_bist``        ``sky130_sram_2kbyte_1rw1r_32x512_8``
-``tmb_ram_1p``     ``RM_IHPSG13_1P_512x32_c2_bm_bist``        ``sky130_sram_2kbyte_1rw1r_32x512_8``
-``tmb_clock_gate`` ``sg13g2_slgcp_1``                         ``sky130_fd_sc_hd__sdlclkp_4``
-``tmb_sync``       Two flip-flops of the kit                  Two flip-flops of the kit
-================== ========================================== ================================================
+The RTL reaches memories, clock gates, the root-gate enable and synchronizers
+only through the wrappers in ``rtl/tech/ihp`` and ``rtl/tech/sky130``. You
+choose the kit by the wrapper directory that you compile, and nothing else in
+the RTL changes.
 
-Every partition holds four ``tmb_ram_2p`` (the accumulation banks) and one
-``tmb_ram_1p`` (the loading memory), so the design holds 20 SRAMs.
+=================== ================================ ========================================== ======================================
+Wrapper             Used for                         IHP SG13G2                                 sky130 reference
+=================== ================================ ========================================== ======================================
+``tmb_ram_2p``      Accumulation bank, 4 per         ``RM_IHPSG13_2P_512x32_c2_bm_bist``        ``sky130_sram_2kbyte_1rw1r_32x512_8``
+                    partition
+``tmb_ram_1p``      Loading memory, 1 per partition  ``RM_IHPSG13_1P_512x32_c2_bm_bist``        ``sky130_sram_2kbyte_1rw1r_32x512_8``
+``tmb_clock_gate``  Partition root gate, block       ``sg13g2_slgcp_1``                         ``sky130_fd_sc_hd__sdlclkp_4``
+                    gates of the top
+``tmb_gate_enable`` Enable of the partition root     ``sg13g2_dfrbp_1``, reset to 0, ``Q_N``    A flip-flop set in reset
+                    gate                             on the gate                                (``sky130_fd_sc_hd__dfstp_1``)
+``tmb_sync``        Two-stage synchronizers          Two reset flip-flops from synthesis        Two reset flip-flops from synthesis
+=================== ================================ ========================================== ======================================
+
+The top's block gates are one for each partition's slice of the input stage,
+one for the output collector and one for the merge decision.
+
+The root-gate enable loads ``ctl_active`` or a ``cfg_wr`` seen at the port.
+On IHP its D input is the NOR of the two, and its inverted output drives the
+gate, because the kit has no plain flip-flop with an asynchronous set and a
+register reset to 1 would leave an inverter between the flip-flop and the
+gate. The gate is then open while ``rst_n`` is low, follows ``ctl_active``
+from the first cycle after the release, and is still driven straight from a
+flip-flop. The configuration shadow registers now sit behind the root gate,
+and the ``cfg_addr`` and ``cfg_data`` port registers load only on ``cfg_wr``.
 
 Pin connections
 ~~~~~~~~~~~~~~~
@@ -28,112 +271,104 @@ Pin connections
 ================================== ================================================================
 Macro and pins                     Connection
 ================================== ================================================================
-IHP two-port, port A               Writes only: ``A_WEN`` and ``A_MEN`` on the write enable,
+IHP two-port, port A               Writes only: ``A_MEN`` and ``A_WEN`` on the write enable,
                                    ``A_REN`` at 0, ``A_BM`` on the bit mask, ``A_DOUT`` open
-IHP two-port, port B               Reads only: ``B_REN`` and ``B_MEN`` on the read enable,
-                                   ``B_WEN`` at 0, ``B_BM`` and ``B_DIN`` at 0
-IHP single-port                    ``A_MEN`` on the enable, ``A_WEN`` or ``A_REN`` by direction,
+IHP two-port, port B               Reads only: ``B_MEN`` and ``B_REN`` on the read enable,
+                                   ``B_WEN`` at 0, ``B_DIN`` and ``B_BM`` at 0
+IHP single-port                    ``A_MEN`` on the enable, ``A_WEN`` and ``A_REN`` by direction,
                                    ``A_BM`` all ones
-IHP, every port                    ``A_DLY`` and ``B_DLY`` at 1, as the kit requires
-IHP, every port                    All ``*_BIST_*`` inputs at 0, so BIST is off
-IHP supplies                       ``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS
-sky130 as a bank                   Port 0 writes, port 1 reads
-sky130 as the loading memory       Port 0 alone, ``csb1`` at 1
+IHP, every port                    ``A_DLY`` and ``B_DLY`` at 1, as the kit requires, and every
+                                   ``*_BIST_*`` input at 0
+sky130 as a bank                   Port 0 writes (``csb0`` and ``web0`` from the write enable),
+                                   port 1 reads (``csb1`` from the read enable)
+sky130 as the loading memory       Port 0 alone, ``wmask0`` all ones, ``csb1`` at 1, ``addr1`` at 0
 sky130 byte mask                   ``wmask0`` bit i from bit 8i of the wrapper's mask
 ``tmb_clock_gate``                 ``GATE`` on the enable, ``SCE`` on ``scan_en``
 ================================== ================================================================
 
-The sky130 macro writes whole bytes, so the wrapper takes one mask bit from
-each byte. The RTL therefore keeps the mask constant within each 16-bit half
-of a word, which is also all that the accumulator needs.
+On IHP the tie-offs become tie cells at the floorplan, most of them on the
+BIST inputs (2,613 in the partition, run ``part_place_1``). The sky130 macro
+writes whole bytes, so the RTL keeps the mask constant within each 16-bit half
+of a word, which is all that the accumulator needs.
 
-Read behaviour
-~~~~~~~~~~~~~~
-
-The two kits' memories present read data differently.
-
-=========================== ===================================== =======================================
-Behaviour                   IHP                                   sky130 model
-=========================== ===================================== =======================================
-Read data valid             After the clock-to-output time of     3 ns after the falling edge of the
-                            the read edge                         read cycle
-Read data held              Until the next read on that port      Until 1 ns after the next rising edge,
-                                                                  then X
-Read and write of one       Not handled by the macro              Not handled, a warning in simulation
-address in one cycle
-=========================== ===================================== =======================================
-
-Two rules make both mappings behave the same, and they must hold in any change
-to the RTL:
+Two rules make both mappings behave alike, and any change to the RTL must
+keep them:
 
 * Every read is captured by a register without an enable at the first rising
-  edge after the read. A read starts only when its data has a place
+  edge after the read, and a read starts only when its data has a place
   downstream.
 * A bank is never read and written at one address in the same cycle. At two
   carriers per cycle an address comes back only after 256 cycles.
 
 The testbench runs on both mappings and must give identical cycle counts.
 
-Clock gates
-~~~~~~~~~~~
+Timing that differs between the kits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gates that Yosys inserts for registers with an enable are named as the
-kit's gate cell (``sg13g2_slgcp_1`` is dont_use in the kit, so it must be
-named). Yosys leaves their SCE tied low. The scan step connects every SCE to
-``scan_en`` before it stitches the chains, and the CI scan check fails on any
-gate whose SCE is elsewhere.
+========================= ==================================== ===================================
+Item                      IHP SG13G2                           sky130 reference
+========================= ==================================== ===================================
+SRAM views                Slow, typical and fast               Typical only (``TT_1p8V_25C``),
+                                                               derated by 10% each way, so every
+                                                               figure on it is an estimate
+Read clock to output      6.634 ns from the rising edge at the 0.383 to 0.529 ns from the falling
+                          slow corner (bank, 0.19 ns clock     edge in the Liberty table, 0.421 ns
+                          slew, 10 fF), 6.97 ns with the 5%    with the derate
+                          derate, loading memory 6.461 ns
+Read data in simulation   Held until the next read on the port Valid 3 ns after the falling edge,
+                                                               X from 1 ns after the next rising
+                                                               edge
+Read capture at the next  About 1.15 ns left for wire and      +5.195 ns at 80 MHz (estimate, run
+rising edge               skew, so the read clock pins are     ``sky130_synth_2``)
+                          clocked 0.3 ns ahead of the capture
+                          registers
+Clock-gate cell           ``sg13g2_slgcp_1``, the kit's only   ``sky130_fd_sc_hd__sdlclkp_4``
+                          gate with a test enable. It is
+                          dont_use in the platform, so
+                          synthesis names it.
+``SCE`` of the gates that Tied low by Yosys, then joined to    Tied low and left so, because the
+synthesis inserts         ``scan_en`` by the scan step. The CI reference has no scan step (347 of
+                          scan check fails on any gate whose   357 gates, run ``sky130_synth_2``)
+                          ``SCE`` is elsewhere.
+Gates opened in reset by  Yes (``flow/synth.tcl``)             No, the reference is not simulated
+synthesis                                                      at gate level
+Smallest register group   4 flip-flops                         No minimum set in the reference
+gated                     (``CLOCK_GATE_MIN_FLOPS``)           script
+========================= ==================================== ===================================
 
-Timing of the memories
-~~~~~~~~~~~~~~~~~~~~~~
+The IHP read path is the tightest path in the partition (Plan of the
+tone-map builder, SRAM read margin). On sky130 the memory launches its data
+from the falling edge and the read path has about 5 ns to spare, so the
+worst path there is the error-power sum.
 
-The IHP memories have slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -55 C) views. The fast corner pairs the standard cells' -40 C view
-with the memories' -55 C view, the nearest that the kit provides. The sky130
-memory has only a typical view (1.8 V, 25 C), so its paths carry the 10%
-derate for typical-only views and every sky130 figure that rests on it is an
-estimate.
+Open items
+----------
 
-Hand-off views
---------------
+Each item stands in ``signoff/pending`` with its figure, and the README gives
+the current state. The RTL and flow are changing now for the first three.
 
-The Makefile builds these views for both ``tmb_part`` and ``tmb_top`` on IHP.
+================================= ====================================== ======================
+Item                              Last measured                          Run
+================================= ====================================== ======================
+Idle power over full load         47.2% in IDLE, 47.3% in SOUND without  ``check_idle_power_2``
+                                  traffic, against 15% (estimate)
+Gate simulation of the top from a Fails at seed 1, because the partition ``make_signoff_1``,
+random start                      registers behind the closed root gate  ``gatesim_power_up_1``
+                                  see no edge in reset
+Partition utilization             56.6% against 54%                      ``make_signoff_1``
+Hold at the strip crossing of the -0.029 ns at the fast corner           ``top_route_4``
+core chains
+``clk`` port-register skew        0.573 ns against 0.5 ns                ``top_route_4``
+``hclk`` clock-pin slew and the   67 ps and every port buffered, after   ``top_route_4``
+``scan_out[18]`` port buffer      305 ps and one unbuffered port in
+                                  ``make_signoff_1``
+Partition's ``test_mode`` port    Not read, listed as allowed            ``make_signoff_1``
+================================= ====================================== ======================
 
-============ ======================================== =====================================================
-View         Corners or modes                          Notes
-============ ======================================== =====================================================
-GDS          one                                      Routed layout with fill
-LEF          one                                      Abstract with pins and obstructions
-Liberty      slow, typical, fast                      One file per corner, each written in a session of
-                                                      its own, from an SDC without the clock port's
-                                                      driving cell
-Netlist      one                                      Final Verilog, with scan stitched
-SPEF         maximum, typical and minimum RC          Extracted from the final layout
-SDC          ``func`` and ``shift``                   The constraints that the level was closed with
-============ ======================================== =====================================================
-
-The sky130 reference hands off only its synthesized netlist with the cell
-count and worst slack. It is not placed.
-
-Partition and top
------------------
-
-The top instantiates ``tmb_part`` four times from its LEF, Liberty and GDS,
-with ``part_id`` tied to the partition's number p, and partition p takes
-``eq_data[96p+95:96p]``.
-
-The partition routes signals on Metal1 to TopMetal1 and obstructs those layers
-over its whole outline. The top routes up to TopMetal2, and its signals cross
-between the north and south strips only in the channels between partitions.
-
-The partition's supply pins are its TopMetal1 straps (VDD and VSS), which run
-north to south over the whole partition. At the top, TopMetal2 straps run east
-to west over the whole die and join each partition's TopMetal1 pins through
-vias where they cross. TopMetal2 lines that are 5 um wide or wider keep 5 um
-from a parallel neighbour that runs beside them for over 50 um (the kit's
-TM2.bR), rings included.
-
-The static IR drop is budgeted at 2% inside the partition and 1% at the top,
-measured at 1.20 V. The top's clock tree balances its own registers against
-the partition's internal insertion delay, which the partition's Liberty
-carries. Each partition brings 4 scan chains, which are ``scan_in[4p+3:4p]``
-and ``scan_out[4p+3:4p]`` at the top.
+For idle power the top now has block clock gates and is synthesized with the
+partition's clock-gating step, and both levels' trees use small buffers, with
+``sg13g2_buf_16`` left only in the top's partition trunk. For the gate
+simulation every clock gate is open in reset, as described under Clocks and
+resets.
+The top's hold margin in the flow is now 0.1 ns. None of these changes has
+been through ``make signoff`` yet.

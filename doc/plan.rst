@@ -262,10 +262,19 @@ Root clock gates
 ~~~~~~~~~~~~~~~~
 
 The clock of each partition enters on its south edge and passes the root
-clock gate at once. Only the gate's enable register, the ``cfg_*`` port
-registers and the configuration shadow registers are on the ungated side. The
-shadow registers sit behind their own write-enable gates. Everything else in
-the partition, the SRAMs included, is behind the root gate.
+clock gate at once. Everything in the partition is behind the root gate, the
+SRAMs and the configuration shadow registers included, except for the gate's
+enable register, the ``cfg_wr`` register, the ``cfg_addr`` and ``cfg_data``
+port registers, which load only on ``cfg_wr`` through a gate of their own, and
+the three command registers (``ctl_load``, ``ctl_emit``, ``ctl_abort``). The
+command registers stay ungated because a command can arrive in the first cycle
+of ``ctl_active``, before the gate has opened.
+
+The enable register is loaded with the NOR of ``ctl_active`` and ``cfg_wr``
+and drives the gate from its inverted output (``tmb_gate_enable``, a
+reset-to-0 ``sg13g2_dfrbp_1``). The gate therefore passes the edge after a
+configuration write, on which a shadow group captures the held port
+registers, and it is open while ``rst_n`` is low.
 
 The input stage drives ``ctl_active`` as the OR of its own traffic and the
 sequencer's phase.
@@ -280,14 +289,42 @@ EMIT         Open until the last tone-map beat is accepted
 Abort        Held open 8 cycles, so the partition can clear its load, distance and emit logic
 ============ ============================================================================
 
-Synthesis inserts a clock gate for every register group with an enable. These
-gates are named as ``sg13g2_slgcp_1`` and come out of Yosys with SCE tied low,
-so the scan step connects every SCE to ``scan_en`` before it stitches the
-chains. The CI scan check fails on any clock gate whose SCE is not on
-``scan_en``.
+Synthesis inserts a clock gate for every register group of at least four
+flip-flops with a common enable, at both levels. These gates are named as
+``sg13g2_slgcp_1`` and come out of Yosys with SCE tied low, so the scan step
+connects every SCE to ``scan_en`` before it stitches the chains. The CI scan
+check fails on any clock gate whose SCE is not on ``scan_en``. Before it
+inserts the gates, synthesis ORs the asserted reset into the enable of every
+register group with an asynchronous reset, so every gate is open while its
+domain is in reset (design review CG-1). This changes nothing in silicon,
+where the reset holds the registers, but a gate-level simulation clears a
+register only on an edge, and a reset synchronizer that powers up at 0 gives
+none.
 
-The tree of the top balances its own registers against the insertion delay
-inside each partition, as given by the partition's timing views.
+The top places block gates through the clock-gate wrapper where a register
+group has no enable of its own:
+
+================== =================================================================
+Gate               Open while
+================== =================================================================
+Input stage, one   A beat is taken for that partition's slice, or its first stage
+per partition      holds a valid beat (data, pair, slot and init fields only)
+Collector          A partition offers a transfer, a beat is assembled, a beat is
+                   accepted at ``tm_*``, or a frame start or abort clears it
+Merge decision     A partial is captured in LOAD, the sum and selection run in
+                   MERGE, or a frame start clears it
+================== =================================================================
+
+The valid bits of the input stage, ``smp_valid``, ``ctl_active``, the slot
+timer and the sequencer stay ungated. The register file and the bridge's held
+registers get gates from synthesis on their write enables. Each placed gate's
+enable also includes the asserted reset.
+
+The tree of the top balances its own port registers against the insertion
+delay inside each partition, as given by the partition's timing views. The
+trees at both levels are built from ``sg13g2_buf_2``, ``_4`` and ``_8`` only,
+with buffers about 200 um apart, the optimum repeater spacing of a ``buf_4``
+or ``buf_8`` on the clock wire's resistance and capacitance.
 
 Idle power
 ~~~~~~~~~~
@@ -299,9 +336,12 @@ spends most of a half cycle (about 1,150,000 cycles at 50 Hz) waiting between
 symbols. Only these parts are clocked in idle:
 
 * the slot timer and the sequencer,
-* the AHB slave, the bridge and the register file's ungated registers,
-* the ungated side of each partition (gate enable and ``cfg_*`` port registers),
-* the clock trunk to the four root gates.
+* the AHB slave, the bridge and the valid and enable registers of the input
+  stage,
+* the ungated side of each partition (the enable, ``cfg_wr`` and command
+  registers),
+* the clock trunk to the four root gates and the strips' trees down to their
+  block gates.
 
 The idle-power script computes both ratios on the final netlist with its
 parasitics.
@@ -517,7 +557,92 @@ AHB clock stays at 100 MHz, and the port budgets are those of IHP. The cell
 count and worst slack are recorded. The sky130 memories have only a typical
 view (``TT_1p8V_25C``), so every path into or out of them carries the 10%
 derate for typical-only views, and any figure that rests on them is an
-estimate. The reference is not placed or routed.
+estimate. The reference is not placed or routed. ``make sky130-sta``
+synthesizes it with the hierarchy kept, buffers its high-fanout nets in
+OpenROAD without placement and times it with wire-load models, so every slack
+is an estimate.
+
+Run ``sky130_synth_2`` synthesized the RTL with the partition's new root-gate
+enable, its configuration registers behind the root gate and the block clock
+gates of the top. Cells are standard cells, as in sign-off's count, with the
+memories apart.
+
+===================================== ======================= ========== ===========
+Level                                 Cells                   Flip-flops Clock gates
+===================================== ======================= ========== ===========
+``tmb_top``, own logic                7,643                   3,431      141
+``u_part0``                           10,095                  2,110      54
+``u_part1``, ``u_part2``, ``u_part3`` 10,110 each             2,110 each 54 each
+**Whole design**                      **48,068** and 20 SRAMs **11,871** **357**
+===================================== ======================= ========== ===========
+
+Each partition holds its 2,110 flip-flops and 5 SRAMs. ``u_part0`` maps to a
+few cells fewer than the other three. The top's 141 clock gates are
+the 6 block gates of the RTL and 135 that synthesis inserts, and each
+partition's 54 are its root gate and 53 inserted ones.
+
+====================================== =============================================================
+Figure at ss, 1.60 V, 100 C, 80 MHz    Value
+====================================== =============================================================
+Setup WNS, ``clk`` (estimate)          -0.804 ns
+Worst setup path, start                ``u_part0.u_sample_pipe.g_lane[0].u_error_power.square_i[3]``
+Worst setup path, end                  ``u_part0.u_sample_pipe.power[11]``
+Setup TNS (estimate)                   -102.488 ns over 128 endpoints
+Bank read into its register (estimate) +5.195 ns
+Hold WNS                               -0.601 ns, ``hresetn`` removal, not repaired
+====================================== =============================================================
+
+The worst path sums the two squares of the error-power unit, shifts the sum by
+``EPS_SHIFT`` and saturates it to 16 bits. Its carry runs through a chain of
+``maj3`` cells. The same path fails in both lanes of every partition, and the
+128 failing endpoints are exactly the 32 error-power register bits of each
+partition. The path reaches no memory, so it does not rest on the typical-only
+view. The bank read has several nanoseconds to spare, because the sky130 macro
+launches its read data from the falling edge. Hold is not repaired, since the
+reference has no clock tree.
+
+Cell count against IHP
+~~~~~~~~~~~~~~~~~~~~~~
+
+In run ``make_signoff_1`` the IHP synthesis gave 71,379 cells (15,483 at the
+top and 13,974 in each partition) and the sky130 reference 47,788. Both
+syntheses were repeated on the sources of commit ``8aa9207``, whose synthesis
+inputs equal those of that run, and gave the same totals. The table splits
+them by cell kind. Partition ``u_part0`` of sky130 has 10,104 cells and the
+other three 10,108.
+
+===================== ========== ========== ========== ========== ========== ==========
+Kind                  sky130 top sky130     sky130     IHP top    IHP        IHP
+                                 partition  total                 partition  total
+===================== ========== ========== ========== ========== ========== ==========
+Flip-flops            3,395      2,110      11,835     3,394      2,110      11,834
+Clock gates           138        53         350        0          44         176
+Adders, majority, XOR 189        1,576      6,507      73         1,068      4,345
+Multiplexers          515        353        1,929      1,292      55         1,512
+Inverters             171        358        1,600      1,264      1,521      7,348
+Buffers               0          0          0          1,564      980        5,484
+Tie cells             16         9          52         2          2          10
+Other logic           2,936      5,649      25,515     7,894      8,194      40,670
+**All**               **7,360**  **10,108** **47,788** **15,483** **13,974** **71,379**
+===================== ========== ========== ========== ========== ========== ==========
+
+The flip-flops agree to one, and every sky130 partition holds 2,110 of them,
+so all four partitions are in the smaller count. The difference of 23,591
+cells has three causes:
+
+* The IHP netlist keeps 5,484 buffers that ABC leaves, which the IHP flow
+  removes at the floorplan. The sky130 netlist has none.
+* The IHP kit has far fewer logic cells. It has no majority or three-input
+  XOR cell, and of the AND-OR-invert cells only ``a21o``, ``a21oi``,
+  ``a221oi``, ``a22oi`` and ``o21ai``. sky130 maps carries to ``maj3`` (2,056
+  cells) and uses wider cells such as ``a311oi`` and ``o2111ai`` and cells
+  with an inverted input such as ``a2bb2oi``. IHP needs 5,748 more inverters and 15,155 more other
+  gates for the same logic, and 2,162 fewer adder cells.
+* At ``make_signoff_1`` the IHP top was synthesized without clock gating, so
+  its enabled registers hold their value through 1,292 multiplexers. The
+  sky130 script gates them with 138 clock gates and needs 515. The IHP step
+  gates only groups of 4 or more flip-flops, so the IHP partition has 44
+  gates against 53.
 
 RTL freeze
 ----------
