@@ -5,10 +5,10 @@ PART_PLACED = $(CURDIR)/build/part/results/ihp-sg13g2/tmb_part/base/3_place.odb
 TOP_SYNTH = $(CURDIR)/build/top/results/ihp-sg13g2/tmb_top/base/1_2_yosys.v
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-part-place ci-part-layout ci-early ci-floorplan sky130-synth sky130-sta
+.PHONY: ci ci-model ci-function ci-bench ci-part-place ci-part-layout ci-early ci-floorplan sky130-synth sky130-sta
 
-ci: ci-model ci-function ci-part-place ci-part-layout ci-floorplan ci-early
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-model ci-function ci-bench ci-part-place ci-part-layout ci-floorplan ci-early
+	@echo "ci: 7 passed, 0 failed"
 
 # Model self-test and the committed cases against a fresh generation
 ci-model:
@@ -27,6 +27,17 @@ ci-function:
 	done
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+# The project's bench script: the runs that only it makes (the partition gate check reaches
+# inside the top), equal cycle counts on both mappings, and test=ahb from ten random starts
+ci-bench:
+	@echo "ci: bench on both mappings"
+	BENCH_WORK=$(CI_OUT)/bench scripts/run_bench.sh both "+test=workload" "+test=gaps" "+test=restart"
+	@echo "ci: bench from random starts"
+	BENCH_WORK=$(CI_OUT)/bench scripts/run_bench.sh random
+	@echo "ci: the bench script must fail on a run that fails"
+	! SKIP_BUILD=1 BENCH_WORK=$(CI_OUT)/bench scripts/run_bench.sh ihp "+test=no_such_test" > $(CI_OUT)/bench_fail.log 2>&1
+	grep "some runs fail" $(CI_OUT)/bench_fail.log
 
 # Partition through placement
 ci-part-place:

@@ -141,8 +141,9 @@ for tech in $TECHS; do
   echo "== $tech: $([ $failed = 0 ] && echo all runs pass || echo some runs fail)"
 done
 
-# fail a random-start check on any failed seed
-if [ $RANDOM_START = 1 ] && [ $any_failed = 1 ]; then
+# fail on any failed run or seed
+if [ $any_failed = 1 ]; then
+  echo "== some runs fail"
   exit 1
 fi
 
