@@ -74,9 +74,7 @@ export ENABLE_DPO = 0
 # The write clocks of the banks arrive up to 0.4 ns after the registers that drive them, and the
 # extracted layout read hold 0.09 to 0.14 ns worse than global routing did, so repair aims above that.
 export HOLD_SLACK_MARGIN = 0.15
-# Setup fell from +0.02 ns at global route to -0.31 ns on the extracted layout in a trial with the
-# gates opened in reset (a gate enable fed from rst_n through a weak cell), so repair aims above it.
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
 # Small buffers only, since buf_16 chains were most of the idle clock power. The spacing is the

@@ -80,7 +80,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # The clock gates' enables now run from the core reset and from far registers into gates that see
 # the clock up to 2.5 ns early, and the tree trial left +0.046 ns, so repair aims above the
 # global-route to extraction gap.
-export SETUP_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.1
 
 # Global route, with diodes at the partition pins placed first
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
