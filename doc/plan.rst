@@ -393,9 +393,18 @@ for the scan flip-flops, 18,964 um2 for tie cells and 20% for the clock tree
 and repair, the final cell area is about 300,000 um2, well under the 350,000
 um2 taken above. The width was kept and the height reduced, so the partition
 is **905.28 x 1,462.86 um**, with core margins of 17.76 um and 18.90 um (the
-17.5 um margin rounded up to the site and row grid). The partition flow guide
-gives the table, and ``make part-outline`` prints it again from a new
-synthesis.
+17.5 um margin rounded up to the site and row grid).
+
+The first full pass grew 26% from synthesis instead of 20% and read 56.6%.
+The outline was therefore derived again from a final layout's measured cell
+area, tree, hold buffers, diodes and tie cells included. After the
+clock-gating revision the trees hold only small buffers, and a trial layout
+measured 294,918 um2. At exactly 54% that needs a core of 869.76 x 1,413.72 um
+(a partition 1,451.52 um tall). The outline keeps 1,462.86 um, three rows more,
+which leaves about 2% of cell area for growth and read 52.9% in the trial.
+Its die area, 1,324,298 um2, lies inside the goal of 1,365,000 um2, and the top
+keeps its outline. The partition flow guide gives the table, and ``make
+part-outline PART_FINAL_AREA=...`` prints it again.
 
 Macro placement
 ~~~~~~~~~~~~~~~
