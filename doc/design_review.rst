@@ -276,7 +276,10 @@ opens.
        reset-to-0 flip-flop.
      - Sign-off ``gatesim`` on the synthesized and final netlists of both
        levels from random starts. ``scripts/run_bench.sh random`` runs
-       ``test=ahb`` from ten random starts on the RTL.
+       ``test=ahb`` and ``test=workload`` from ten random starts on the RTL.
+       The kit's model of ``sg13g2_dfrbp_1`` takes its reset from a net that
+       only a ``$recrem`` check drives, which Verilator leaves undriven, so
+       the script's copy of the model takes it from the pin.
    * - CG-2
      - Gating the input stage on ``eq_valid`` loses the beat count after a
        one-cycle gap, and a gate over ``smp_valid`` and ``ctl_active`` leaves

@@ -37,7 +37,7 @@ fi
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 elif [ $RANDOM_START = 1 ]; then
-  RUNS=("+test=ahb")
+  RUNS=("+test=ahb" "+test=workload")
 else
   RUNS=("${RUNS_DEFAULT[@]}")
 fi
@@ -64,7 +64,11 @@ kit_models() {
     echo "$IHP_REF/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
     echo "$IHP_REF/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$IHP_REF/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    echo "$IHP_REF/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    # The kit's reset flops take their reset from the delayed net of a $recrem check, which Verilator
+    # leaves undriven, so a copy is made here that takes it from the pin.
+    sed 's/(int_fwire_r, delayed_RESET_B)/(int_fwire_r, RESET_B)/' \
+      "$IHP_REF/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_reset.v"
+    echo "$work/sg13g2_stdcell_reset.v"
   else
     # The OpenRAM model prints every access unless VERBOSE is 0, so a quiet copy is made here.
     sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
@@ -91,6 +95,10 @@ for tech in $TECHS; do
   mkdir -p "$work"
   echo "== build $tech in $work"
   mapfile -t models < <(kit_models "$tech" "$work")
+  if [ "$tech" = ihp ] && ! grep -q "(int_fwire_r, RESET_B)" "$work/sg13g2_stdcell_reset.v"; then
+    echo "== the copy of the kit's cell models takes no reset from a pin"
+    exit 1
+  fi
   mapfile -t rtl < <(rtl_files "$tech")
 
   # build, unless SKIP_BUILD reuses the last binary
