@@ -104,4 +104,5 @@ export POST_DENSITY_FILL_TCL = $(PART_FLOW)/eco_hold.tcl
 # Sign-off read fast-corner hold 0.071 ns below this stage's own figure after the reroute
 # (run part_signoff_3), so the margin covers that gap with about 0.05 ns to spare.
 export PART_ECO_HOLD_MARGIN = 0.12
+export PART_ECO_MACRO_SLEW = 0.53
 export PART_FILL_CELLS = $(FILL_CELLS)

@@ -38,6 +38,16 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
+
+# Add memory inputs near their limit
+# Sign-off reads a memory input's slew at the slow corner about 11% above this stage (0.618 ns
+# against 0.557 ns at a bank's A_DIN, limit 0.595 ns), so those over PART_ECO_MACRO_SLEW are split too.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $::env(PART_ECO_MACRO_SLEW) && [lsearch -exact $failing [get_full_name $pin]] < 0} {
+    lappend failing [get_full_name $pin]
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach name $failing {
