@@ -13,7 +13,10 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # beside every partition input and beside every gate on a partition output.
 proc add_diode {name net x y} {
   set block [ord::get_db_block]
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] [string map {[ _ ] {} / _} $name]]
+  # Keep letters, digits and underscores only, since the extracted SPEF of a name with an escaped
+  # dollar sign stopped the final report.
+  regsub -all {[^A-Za-z0-9_]} [string map {[ _ ] {}} $name] _ name
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
