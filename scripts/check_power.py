@@ -451,7 +451,8 @@ def simulate_windows(netlists, work):
                               f'tracing_on -file "*/tb/tmb_tb.sv" -lines {dut_line}\n'
                               'tracing_on -file "*/tb/sg13g2_slgcp_1.sv"\n')
     rtl = verilate("rtl", [rtl_config] + [ROOT / name for name in design["files"]] + memories
-                   + [ROOT / "tb/sg13g2_slgcp_1.sv"] + bench, work, ["--trace-saif", "--trace-underscore"])
+                   + [ROOT / "tb/sg13g2_slgcp_1.sv", ROOT / "tb/sg13g2_dfrbp_1.sv"] + bench, work,
+                   ["--trace-saif", "--trace-underscore"])
 
     # Trace only the partitions in the netlist, because Verilator 5.046 stops on the bench's tasks
     # when it traces them beside a netlist (V3Localize, AstVarRef not under function)

@@ -42,7 +42,7 @@ def main():
     memories = [SRAM_MODELS / f"{name}.v" for name in design["macros"] if name.startswith("RM_")]
     memories += [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                  SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-    sources = files + memories + [ROOT / "tb/sg13g2_slgcp_1.sv", ROOT / "tb/tmb_xprop_tb.sv"]
+    sources = files + memories + [ROOT / "tb/sg13g2_slgcp_1.sv", ROOT / "tb/sg13g2_dfrbp_1.sv", ROOT / "tb/tmb_xprop_tb.sv"]
 
     # Compile in Icarus
     binary = work / "tmb_xprop_tb.vvp"
