@@ -345,30 +345,21 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` with its figure, and the README gives
-the current state. The RTL and flow are changing now for the first three.
+the current state. The partition is signed off (``part_eco_4``). The top is
+not yet.
 
 ================================= ====================================== ======================
 Item                              Last measured                          Run
 ================================= ====================================== ======================
-Idle power over full load         47.2% in IDLE, 47.3% in SOUND without  ``check_idle_power_2``
-                                  traffic, against 15% (estimate)
-Gate simulation of the top from a Fails at seed 1, because the partition ``make_signoff_1``,
-random start                      registers behind the closed root gate  ``gatesim_power_up_1``
-                                  see no edge in reset
-Partition utilization             56.6% against 54%                      ``make_signoff_1``
-Hold at the strip crossing of the -0.029 ns at the fast corner           ``top_route_4``
-core chains
-``clk`` port-register skew        0.573 ns against 0.5 ns                ``top_route_4``
-``hclk`` clock-pin slew and the   67 ps and every port buffered, after   ``top_route_4``
-``scan_out[18]`` port buffer      305 ps and one unbuffered port in
-                                  ``make_signoff_1``
-Partition's ``test_mode`` port    Not read, listed as allowed            ``make_signoff_1``
+Output hold at ``scan_out[17]``   -0.026 ns at the fast corner, one      ``make_signoff_2``
+                                  chain-end register clocked early
+``clk`` port-register skew        0.557 ns against 0.5 ns, the same      ``make_signoff_2``
+                                  register
+``levels`` at the top             the top was merged with the partition  ``make_signoff_2``
+                                  before its ECO
+Idle power over full load         see the README                         ``make_signoff_2``
+Partition's ``test_mode`` port    Not read, listed as allowed            ``make_signoff_2``
 ================================= ====================================== ======================
 
-For idle power the top now has block clock gates and is synthesized with the
-partition's clock-gating step, and both levels' trees use small buffers, with
-``sg13g2_buf_16`` left only in the top's partition trunk. For the gate
-simulation every clock gate is open in reset, as described under Clocks and
-resets.
-The top's hold margin in the flow is now 0.1 ns. None of these changes has
-been through ``make signoff`` yet.
+Gate simulation from random starts, the partition's utilization (53.4%), the
+``hclk`` clock-pin slew and the scan port buffers pass in ``make_signoff_2``.

@@ -34,3 +34,7 @@ check_idle_power_2,tmb_top,idle power,,,,,,,layout of make_signoff_1; top activi
 make_signoff_1,tmb_sky130,synthesis and timing,-0.804,,-0.601,,,,make signoff at b9b5f2f; 47788 cells by sign-off's count; no wires; typical-only memory view (estimate)
 top_cts_3,tmb_top,clock tree,0.061,0.000,0.099,,,,variant hclk2 on make_signoff_1's partition views; hclk synchronizers moved to the AHB slave; every scan port buffered; core chains 1651 and 1652; hclk skew 0.051 ns typical
 top_route_4,tmb_top,detailed route and final,0.657,0.000,-0.029,0,0,,variant hclk2; sign-off --only timing; hclk slew and port buffers pass; scan hop south to north misses hold by 29 ps; clk port skew 0.573 ns
+sky130_synth_2,tmb_sky130,synthesis and timing,-0.804,-102.488,-0.601,,,507769,48068 cells; 11871 flops; 357 clock gates; no wires; typical-only memory view (estimate)
+make_signoff_2,tmb_part,sign-off,0.397,0.000,0.080,,0,298770,make signoff at 0e94d18; FAIL on bank 0 A_DIN[10] slew 0.618 ns only; utilization 53.4%; gate simulation passes
+part_eco_4,tmb_part,ECO and sign-off,0.434,0.000,0.077,,0,298790,ECO stage of bc1b1fd on make_signoff_2's routed database (variant eco5); SIGNOFF PASS 29 checks
+make_signoff_2,tmb_top,sign-off,0.053,0.000,-0.026,,0,370197,make signoff at 0e94d18 finished with the diode-name fix; 26 checks pass; output hold at scan_out[17] and port skew 0.557 ns at one register; levels
