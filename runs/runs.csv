@@ -38,3 +38,4 @@ sky130_synth_2,tmb_sky130,synthesis and timing,-0.804,-102.488,-0.601,,,507769,4
 make_signoff_2,tmb_part,sign-off,0.397,0.000,0.080,,0,298770,make signoff at 0e94d18; FAIL on bank 0 A_DIN[10] slew 0.618 ns only; utilization 53.4%; gate simulation passes
 part_eco_4,tmb_part,ECO and sign-off,0.434,0.000,0.077,,0,298790,ECO stage of bc1b1fd on make_signoff_2's routed database (variant eco5); SIGNOFF PASS 29 checks
 make_signoff_2,tmb_top,sign-off,0.053,0.000,-0.026,,0,370197,make signoff at 0e94d18 finished with the diode-name fix; 26 checks pass; output hold at scan_out[17] and port skew 0.557 ns at one register; levels
+make_signoff_2,tmb_top,idle power,,,,,,,check-idle-power on the final netlists: 12.4% in IDLE and 12.8% in SOUND without traffic against 15% (7.45 and 7.69 mW against 60.3 mW; typical corner; estimate)

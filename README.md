@@ -4,29 +4,28 @@ This block estimates the channel of a G.hn powerline link over 2,048 carriers in
 
 ![Routed top level: four partitions in a row between the south and north strips](doc/images/tmb_top_routed.png)
 
-The picture shows the routed top level of run `make_signoff_1`, made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the routed partition and both placed levels from the same run.
+The picture shows the routed top level of run `make_signoff_2`, made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the placed top of the same run, and the partition pictures of `make_signoff_1`.
 
 ## Status
 
-Nothing is signed off as a whole yet. `make signoff` rebuilt both levels from a clean checkout of commit `b9b5f2f` to GDS in 143 minutes and ran `signoff` on each level and every project check (`runs/make_signoff_1.rst`). DRC and LVS are clean on both levels and flat timing passes at every corner and mode. The partition later gave SIGNOFF PASS with the ECO split of its last slew pin (`runs/part_eco_3.rst`), on the same RTL. The open items stand in `signoff/pending` with their figures.
+The partition is signed off: its sign-off gave SIGNOFF PASS, 29 checks, on the routed database of `make signoff` after the flow's ECO stage split one more memory input (`runs/part_eco_4.rst`). The top is not signed off yet. `make signoff` from a clean checkout of commit `0e94d18` (`runs/make_signoff_2.rst`) rebuilt both levels with the clock-gating revision (`runs/rtl_change_2.rst`), and the top's sign-off then failed only on one scan-chain end register, clocked 0.557 ns ahead of the mean of the port registers (limit 0.5 ns), whose path to `scan_out[17]` also misses output hold by 26 ps at the fast corner, and on `levels`, because that top was merged with the partition before its ECO. Gate simulation from random starts now passes on both netlists of both levels, and idle power is 12.4% of full load against 15%. The figures below come from that run and from the partition ECO of commit `bc1b1fd`, except where a row names another run.
 
-The RTL was frozen at commit `c022f28`. One change followed, with its reason in `runs/`: the interrupt level leaves a register before its synchronizer (`rtl_change_1`, built in `make_signoff_1`). The layout figures below come from the sources of commit `b9b5f2f`, except where a run says otherwise. Since then the partition's ECO stage splits slew-failing nets (`part_eco_3`) and the top's flow keeps its `hclk` synchronizers together, buffers every scan port and balances its two core chains (`top_cts_3`, and a routed trial judged on timing only in `top_route_4`); the next `make signoff` must rebuild both levels with them.
+The open items stand in `signoff/pending` with their figures, and in "Open items" below.
 
 | Item | State |
 |---|---|
-| Specification, reference model, review table | Written (`doc/`, `model/`) |
-| RTL of both levels at full size, IHP and sky130 wrappers | Frozen at `c022f28`, one recorded change since |
-| Testbench, 12 runs, both memory mappings | Pass, identical cycle counts; from random starts 28 of 60 pass (`gatesim_power_up_1`) |
-| Coverage | Lines 100%, branches 99.5% (top), 100% and 100% (partition) |
-| Mutants | 28 of 30, and 19 of 20 in control logic at the top (`runs/mutants_1.rst`); all at the partition |
+| Specification, reference model, review table | Written (`doc/`, `model/`); clock-gating revision reviewed as CG-1 to CG-4 |
+| RTL of both levels at full size, IHP and sky130 wrappers | Frozen at `c022f28`, two recorded changes since (`rtl_change_1`, `rtl_change_2`) |
+| Testbench, 12 sign-off runs plus `gaps` and `restart`, both memory mappings | Pass, identical cycle counts; `test=ahb` and `test=workload` from ten random starts pass |
+| Coverage | Pass at every level (`make_signoff_2`) |
+| Mutants | Pass at every level; 21 and 23 survive at the top (`runs/mutants_1.rst`) |
 | Constraints by mode (`func`, `shift`) | Early sign-off passes on every level |
-| `make signoff` from a clean checkout | Ran in one piece at `b9b5f2f`; FAIL in four steps below |
-| Partition sign-off | `make_signoff_1`: 26 checks pass, one slew pin open; with the ECO split, SIGNOFF PASS (`part_eco_3`) |
-| Top sign-off | `make_signoff_1`: 23 checks pass, DRC, LVS, timing, crossings, IR and equivalence among them; gate simulation from a random start, `hclk` clock-pin slew, one unbuffered scan output and `levels` open |
-| Flat timing of the hierarchy | Pass at every corner and mode |
+| `make signoff` from a clean checkout | Ran at `0e94d18`; the top needed the fixes listed in `make_signoff_2` to finish |
+| Partition sign-off | SIGNOFF PASS, 29 checks (`part_eco_4`); one slew pin open in `make_signoff_2` itself |
+| Top sign-off | One port register over its skew band and 26 ps of output hold on the same path; `levels` |
 | Scan shift, four-state reset, TM2.bR, channels | Pass |
-| Idle power | FAIL, 47.2% of full load against 15% (estimate) |
-| Partition utilization | FAIL, 56.6% against 54% |
+| Partition utilization | Pass, 53.4% against 54% |
+| Idle power | Pass, 12.4% and 12.8% against 15% (estimate) |
 
 ## Targets and results
 
@@ -34,40 +33,38 @@ The RTL was frozen at commit `c022f28`. One change followed, with its reason in 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup, slow corner, `func` | 0 ns | +0.575 ns (sign-off, extracted) | `make_signoff_1` |
-| Partition hold, fast corner | 0 ns | +0.050 ns; +0.029 ns with the slew split | `make_signoff_1`, `part_eco_3` |
-| Partition slew | Liberty limits | bank 1 A_DIN[20] 0.666 ns against 0.595 ns; within the limit with the slew split | `make_signoff_1`, `part_eco_3` |
-| Top setup, slow corner, `func` | 0 ns | +0.225 ns (sign-off, extracted) | `make_signoff_1` |
-| Top hold, fast corner | 0 ns | +0.068 ns (sign-off, extracted) | `make_signoff_1` |
-| Top clock-pin slew, typical | 150 ps | 305 ps on `hclk`, 35 of 3,394 pins over | `make_signoff_1` |
-| Flat timing, whole hierarchy | 0 ns | setup +0.469 ns, hold +0.050 ns (fast) | `make_signoff_1` (`check_flat_timing_2`) |
+| Partition setup, slow corner, `func` | 0 ns | +0.434 ns (sign-off, extracted) | `part_eco_4` |
+| Partition hold, fast corner | 0 ns | +0.077 ns | `part_eco_4` |
+| Partition slew | Liberty limits | within every limit after the ECO (bank 0 A_DIN[10] 0.618 ns against 0.595 ns before it) | `part_eco_4` |
+| Top setup, slow corner, `func` | 0 ns | +0.053 ns (sign-off, extracted) | `make_signoff_2` |
+| Top hold, fast corner | 0 ns | -0.026 ns, one output (`scan_out[17]`); every register path passes | `make_signoff_2` |
+| Top port skew, `clk`, slow | 0.5 ns | 0.557 ns, 1 of 540 port registers (the chain end at `scan_out[17]`) | `make_signoff_2` |
+| Top clock-pin slew, typical | 150 ps | within the limit | `make_signoff_2` |
 | Cycles per sounding symbol | at most 256 | 256 | testbench `+test=workload` |
 | Last sounding beat to last tone-map beat | at most 2,500 cycles | 1,092 | testbench `+test=workload` |
 | Both memory mappings, same cycle counts | identical | identical in every line of every run | `scripts/run_bench.sh both` |
-| Partition utilization | 54% | 56.6% at the final layout | `make_signoff_1` |
-| Channels between partitions | at most 30 um | 29.76 um | `make_signoff_1`, `scripts/check_channels.py` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `make_signoff_1`, `scripts/check_tm2.py` |
-| Static IR drop, partition | 2% | 0.076% (0.91 mV), fed at its own TopMetal1 pins | `make_signoff_1` |
-| Static IR drop, top | 1% | 0.122% (1.47 mV), fed over TopMetal2 | `make_signoff_1` |
-| Idle power against full load | within 15% | 47.2% in IDLE, 47.3% in SOUND without traffic (estimate) | `check_idle_power_2` |
-| Power on the workload, typical | recorded | partition 9.79 mW; top's own cells and memories 78.4 mW | `make_signoff_1` |
-| Partition cells (ceiling 32,000) | about 16,000 | 13,974 at synthesis, 19,384 at the final layout | `make_signoff_1` |
-| Top cells, own logic (ceiling 18,000) | about 9,000 | 15,483 at synthesis, 23,040 at the final layout | `make_signoff_1` |
-| sky130 reference at 80 MHz (ss, 1.60 V, 100 C) | recorded | 47,788 cells by sign-off's count, setup WNS -0.804 ns (estimate) | `make_signoff_1` |
-
-The top's own logic is larger than planned because it holds two registers of every equalizer beat for each partition and the collector's assembly and skid registers (3,394 flip-flops); the plan's size is corrected in `doc/plan.rst`.
+| Partition utilization | 54% | 53.4% at the final layout (297,369 um2 of cells) | `make_signoff_2` |
+| Partition outline (goal) | at most 1,365,000 um2 | 905.28 x 1,462.86 um, 1,324,298 um2 | `make_signoff_2` |
+| Top outline (goal) | at most 7,020,000 um2 | 3,745.92 x 1,871.10 um | `make_signoff_2` |
+| Channels between partitions | at most 30 um | 29.76 um | `make_signoff_2`, `scripts/check_channels.py` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `make_signoff_2`, `scripts/check_tm2.py` |
+| Idle power against full load | within 15% | 12.4% in IDLE, 12.8% in SOUND without traffic: 7.45 and 7.69 mW against 60.3 mW, typical corner (estimate; 47.2% before the revision) | `make_signoff_2` |
+| Power on the workload, typical | recorded | partition 6.40 mW (9.79 mW before the revision); top's own cells and memories 33.6 mW (78.4 mW) | `part_eco_4`, `make_signoff_2` |
+| Partition cells (ceiling 32,000) | about 16,000 | 14,032 at synthesis | `make_signoff_2` |
+| Top cells, own logic (ceiling 18,000) | about 9,000 | 9,681 at synthesis, with 128 clock gates | `make_signoff_2` |
+| sky130 reference at 80 MHz (ss, 1.60 V, 100 C) | recorded | 48,068 cells, setup WNS -0.804 ns (estimate) | `sky130_synth_2` |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
-
-- The top's gate simulation fails from a random start, because the partition registers behind the root gate see no clock edge in a reset held low from power-up. Opening the gate in reset passed 120 of 120 RTL runs from random starts but stopped the partition flow, whose root-gate check wants the enable straight from a register, so it was withdrawn (`runs/gatesim_power_up_1.rst`).
-- The top's `hclk` tree stretched over the die height to reach the core-released synchronizer in the other strip (305 ps at the typical corner), and `scan_out[18]` got no port buffer. The flow now moves the synchronizers to the AHB slave and buffers every scan port. A routed trial (`runs/top_route_4.rst`, `--only timing`) read 67 ps of clock-pin slew and no unbuffered port.
-- The top's two core scan chains held 851 and 2,452 flops in `make_signoff_1`. The flow now cuts one path through both strips in half (1,651 and 1,652 flops). In the routed trial the step from the south strip to the north strip missed hold by 29 ps at the fast corner, and the `clk` port skew read 0.573 ns against 0.5 ns (0.471 ns in `make_signoff_1`). Neither was repaired.
-- `levels` reads the partition's sign-off of the same `make signoff` run, which failed there on the slew pin that the ECO split has fixed since.
-- Idle power is 47% of full load. Clock power dominates: the top's 670-buffer `clk` tree, its 3,302 ungated registers and the partitions' trunks ahead of their root gates, with 101 `sg13g2_buf_16` delay buffers each. Block clock gates at the top and a tree without those delay chains are estimated to bring it near 17% (`runs/check_idle_power_2.rst`).
-- The partition's final utilization is 56.6% against 54%; the outline must be derived again with the measured growth of the tree, hold buffers and diodes.
-- The partition's `test_mode` port is unread and listed under [[allow]]. Three mutants survive (`runs/mutants_1.rst`).
+- The top's scan chain 17 ends on a collector register behind two clock gates, clocked 0.557 ns ahead of the mean arrival of the port registers at the slow corner, and its path to `scan_out[17]` misses output hold by 26 ps at the fast corner. The strip balancing in `partition_clock.tcl` brings the strips' means together but does not look at single registers. Not repaired in this run.
+- `levels` at the top reads the partition's sign-off of the same run, which failed on the slew pin that the ECO stage now splits. The top has not been merged with the partition of `part_eco_4`.
+- The top in `make_signoff_2` needed three repairs to finish: diode names with an escaped dollar sign stopped the final report (the names are now plain, and `rename_diodes.tcl` applied them to the routed database, after which `make top-final` ran again from global routing), and the idle-power and four-state reset checks lacked a model of the new enable flip-flop. The next `make signoff` must show that the committed flow runs through in one piece.
+- The sky130 reference is synthesized only, as the requirements ask, so its sign-off is PARTIAL by design (design, size, bench, coverage and mutants pass).
+- The partition's insertion delay stays about 3.1 ns at the slow corner, not the planned 1.5 ns, and the top balances its port registers to it with a few buffers at the trunk root.
+- The flow's `set_false_path -hold` from the partitions in `constraints/tmb_top_flow.sdc` stays. Its logs show that the flow reads the partition's fast view at the fast corner, so the stated cause was not confirmed, and the exception was not removed.
+- Mutants 21 and 23 survive at the top: no port of the top or of a partition shows them. The partition's `test_mode` port is unread and listed under [[allow]].
+- `check-idle-power` reads the top's sign-off export, and `make signoff` starts it beside the top's sign-off, which empties that folder first. In `make_signoff_2` it read a stale SPEF and was run again after the sign-off.
+- `make handoff` and `make check-handoff` passed on the views of `make_signoff_2`, whose top is not signed off. Release 1.0 has not been made.
 
 ## Building
 
@@ -75,13 +72,14 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by CI: model self-test, sign-off function checks of every level, the partition through placement, its floorplan and scan check, and early sign-off of every level |
+| `make ci` | The test command, run by CI: model self-test, sign-off function checks of every level, the bench script's own runs and random starts, the partition through placement, its floorplan and scan check, and early sign-off of every level |
 | `make part-place` | Partition through detailed placement, `build/part` |
 | `make top-place` | Top level through detailed placement, `build/top` |
 | `make part-final`, `make top-final` | Routed GDS of each level |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each and the project's own checks, steps side by side with a status each in `build/signoff_steps` (about 2.5 hours on 15 cores) |
 | `make sky130-sta` | sky130 reference synthesis and timing, `build/sky130` |
-| `scripts/run_bench.sh both` | Testbench on both memory mappings, with the cycle counts compared |
+| `scripts/run_bench.sh both` | Testbench on both memory mappings, with the cycle counts compared; `random` runs it from ten random starts |
+| `make handoff`, `make check-handoff` | Hand-off views in `build/handoff` with a manifest, and their check against sign-off |
 
 `build/` holds every generated file and is never committed.
 
@@ -90,5 +88,5 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 - `doc/plan.rst`: the specification, with floorplan, clocking and the derivation of the main sizes.
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them.
-- `doc/integration.rst`: memory and clock-cell mapping and the hand-off views.
+- `doc/integration.rst`: the integration guide, with the memory and clock-cell mapping and the hand-off views.
 - `flow/tmb_part/README.rst`: the partition flow and its outline derivation.
