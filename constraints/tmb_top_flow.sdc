@@ -14,10 +14,8 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_pins
 set_max_transition 0.75 [current_design]
 
 # Partition outputs
-# With both corners loaded, OpenSTA applies the slow view's clock tree path
-# of the partition at the fast corner as well, and reads hold at the partition
-# outputs about 1.2 ns worse than it is. Keep those paths out of the flow's
-# hold repair. partition_hold.tcl repairs them with the fast corner alone.
-if {![info exists ::flow_one_corner]} {
-  set_false_path -hold -from [get_cells -filter "ref_name == tmb_part" *]
-}
+# No hold exception from the partitions: the flow's logs show each corner's own
+# view loaded (read_liberty -corner fast .../tmb_part_fast.lib), and a session
+# loaded like the flow read the same fast-corner hold at the partition outputs
+# as one with the fast corner alone (0.101 ns on make_signoff_2's tree,
+# runs/top_hold_views.rst). The views are written one corner per session.

@@ -113,7 +113,8 @@ step-check-utilization step-check-scan-part: step-part-final
 step-top-signoff: step-top-final step-part-signoff
 step-top-checks step-check-scan-top step-check-xprop: step-top-final
 step-check-flat-timing: step-top-signoff step-part-signoff
-step-check-idle-power: step-top-final
+# The power check reads sign-off's netlists and typical SPEF, which a running sign-off empties
+step-check-idle-power: step-top-signoff step-part-signoff
 step-sky130-signoff: step-sky130-sta
 step-handoff: step-top-signoff step-part-signoff
 step-check-handoff: step-handoff

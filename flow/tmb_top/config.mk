@@ -74,6 +74,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_split.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# Port registers more than this ahead of the mean arrival (slow, placement
+# parasitics) get a cell on their clock pin; sign-off allows 0.5 ns.
+export PORT_REGISTER_EARLY = 0.3
 # Sign-off read the strip crossing of the scan chains 0.06 ns worse than the
 # flow's final report at a margin of 0.03 (run top_route_4).
 export HOLD_SLACK_MARGIN = 0.1

@@ -5,6 +5,7 @@
 # with a symmetric trunk along the south strip, from the clock port to a
 # midpoint between each pair of partitions and on to each clock pin.
 source $::env(TOP_FLOW)/partitions.tcl
+source $::env(TOP_FLOW)/port_registers.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
@@ -71,11 +72,6 @@ foreach {west east} $pins side {west east} {
 }
 puts "partition_clock: trunk from [format %.1f $root_x] um to $leaves partition clock pins"
 
-# Return the mean of a list
-proc mean {values} {
-  return [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
-}
-
 # Return the mean latency inside the partitions, from their clock pins and the slow view
 proc partition_latency {parts} {
   set lib [lsearch -inline $::env(SLOW_LIB_FILES) *tmb_part*]
@@ -93,37 +89,6 @@ proc partition_latency {parts} {
   return [expr {[mean $arrivals] + [mean $paths]}]
 }
 
-
-# Return the registers within a few cells of a port, searched through the netlist
-proc port_registers {port direction} {
-  set found {}
-  set nets [list [$port getNet]]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        if {[$inst findITerm CLK] ne "NULL"} {
-          lappend found $inst
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {($direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets [lsort -unique $next]
-  }
-  return $found
-}
 
 # Return the mean arrival of the clk registers on port paths in each strip, as south north
 proc strip_port_latency {bottom} {

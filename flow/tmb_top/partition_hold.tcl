@@ -1,13 +1,12 @@
 # Hold at the partition pins, fast corner alone
 
-# The flow loads both corners and then misreads hold at the partition pins by
-# about 1.2 ns, so this session loads the fast corner only and repairs there.
+# The partition inputs need more hold than the flow's margin (below), which a
+# session with the fast corner alone repairs without touching setup at the slow one.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty $::env(TOP_VIEWS)/tmb_part_fast.lib
 read_db $::env(TOP_ODB)
 set ::clock_tree_built 1
-set ::flow_one_corner 1
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]

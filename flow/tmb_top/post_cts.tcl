@@ -3,6 +3,8 @@
 source $::env(PROJECT_ROOT)/scripts/clock_fanout.tcl
 source $::env(TOP_FLOW)/partition_clock.tcl
 source $::env(TOP_FLOW)/scan_port_buffers.tcl
+source $::env(TOP_FLOW)/port_register_clock.tcl
+port_register_clock $::env(PORT_REGISTER_EARLY)
 
 # Read the constraints again so that at_mean_arrival measures the built tree
 set ::clock_tree_built 1

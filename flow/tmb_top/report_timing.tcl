@@ -1,8 +1,6 @@
 # Top timing at one corner
 
-# Load one corner per session. With both loaded, OpenSTA takes the slow
-# view's clock tree path of the partition at the fast corner too, and shows
-# hold misses of about 0.8 ns at its outputs that do not exist.
+# Load one corner per session, as sign-off does.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(TOP_CORNER)
 set mode $::env(TOP_MODE)
