@@ -18,4 +18,4 @@ set_max_transition 0.75 [current_design]
 # view loaded (read_liberty -corner fast .../tmb_part_fast.lib), and a session
 # loaded like the flow read the same fast-corner hold at the partition outputs
 # as one with the fast corner alone (0.101 ns on make_signoff_2's tree,
-# runs/top_hold_views.rst). The views are written one corner per session.
+# runs/top_cts_4.rst). The views are written one corner per session.
