@@ -41,9 +41,11 @@ Findings of the design review
        ahead of the samples (bank write in cycle 7). CTRL.abort works in every
        state, and a frame time-out ends SOUND.
      - Idle-power check (``make check-idle-power``) in IDLE and in SOUND with
-       no beats, from ``test=idle``: it fails at 65% of full load (estimate),
-       so the fix is not enough yet and the item is open. Abort and time-out
-       as in SR-1 and SR-3.
+       no beats, from ``test=idle``. With this fix alone it failed at 65% of
+       full load (``check_idle_power_1``) and 47.2% (``check_idle_power_2``).
+       After the clock-gating revision (CG-1 to CG-4) it passed at 12.4% and
+       12.8% (``make_signoff_2``). All three figures are estimates at the
+       typical corner. Abort and time-out as in SR-1 and SR-3.
    * - DR-3
      - A two-stage synchronizer on ``hresetn`` holds the slave in reset for two
        cycles with ``ahb_hreadyout`` high, so a NONSEQ write in that window
@@ -65,7 +67,7 @@ Findings of the design review
        on any SCE elsewhere.
      - Scan shift simulation through all 19 chains on the final netlists
        (``make check-scan-part``, ``make check-scan-top``), shown to fail with
-       one SCE tied low. ``scripts/check_floorplan.py`` in CI, which CI also
+       one SCE tied low (``check_scan_1``, before the clock-gating revision). ``scripts/check_floorplan.py`` in CI, which CI also
        runs on a copy with one SCE moved off ``scan_en`` and expects to fail.
    * - DR-5
      - Rotated by 90 degrees, the SRAMs' Metal4 supply bars run parallel to
@@ -170,8 +172,10 @@ Minor points adopted
      - At one carrier per cycle, carriers 2k and 2k+1 read the same word in
        consecutive cycles, so the second read sees the first half stale.
      - Minor
-     - Each write changes only its own half through the bit mask (two bytes on
-       sky130), so the stale half is never written back.
+     - None in the RTL. The design is built only at two carriers per cycle,
+       where every write stores both halves of a word with the bit mask all
+       ones. A change to one carrier per cycle must write each half through
+       its own mask bits (two bytes on sky130).
      - Not covered, because the design is built only at two carriers per
        cycle.
 
@@ -240,8 +244,8 @@ Cases of the second review
        ``hresetn`` covers the handshake. Read data crossing back is held the
        same way.
      - ``test=reset``, with ``hresetn`` asserted in each cycle of a write's
-       crossing. Sign-off ``crossings`` once the bridge's crossings are
-       listed, which is still open.
+       crossing. Sign-off ``crossings`` on the top, with the bridge's
+       crossings listed in its configuration (passed in ``make_signoff_2``).
 
 Cases of the clock-gating revision
 ----------------------------------
@@ -275,7 +279,7 @@ opens.
        partition's root gate is driven from the inverted output of a
        reset-to-0 flip-flop.
      - Sign-off ``gatesim`` on the synthesized and final netlists of both
-       levels from random starts. ``scripts/run_bench.sh random`` runs
+       levels from random starts (passed in ``make_signoff_2``). ``scripts/run_bench.sh random`` runs
        ``test=ahb`` and ``test=workload`` from ten random starts on the RTL.
        The kit's model of ``sg13g2_dfrbp_1`` takes its reset from a net that
        only a ``$recrem`` check drives, which Verilator leaves undriven, so

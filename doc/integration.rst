@@ -22,9 +22,9 @@ fabric. It routes signals on Metal2 to TopMetal1 and its supply on Metal1,
 TopMetal1 and TopMetal2. The abstract blocks every layer that the block uses
 over its whole outline, so your signals must route around it.
 
-The partition stays 905.28 x 1,462.86 um. With the smaller clock trees its
-final cell area fell below the 54% that this outline allows, so the top's
-strips stay 147.42 um (south) and 223.02 um (north) high.
+The partition is 905.28 x 1,462.86 um. Its final layout reads 53.4%
+utilization against the 54% that this outline allows (run ``make_signoff_2``),
+so the top's strips stay 147.42 um (south) and 223.02 um (north) high.
 
 Every pin is on Metal4, 0.24 x 0.96 um, on the 0.48 um track grid, with a
 pitch of at least 2.88 um.
@@ -71,7 +71,9 @@ Level        Budget Measured         Run
 ``tmb_top``  1%     0.122% (1.47 mV) ``make_signoff_1``
 ============ ====== ================ ==================
 
-The drop of your grid up to the block's pins is not part of this budget.
+The drop of your grid up to the block's pins is not part of this budget. The
+IR-drop check passed again at both levels in ``make_signoff_2``, whose record
+gives no figure.
 
 Clocks and resets
 -----------------
@@ -88,11 +90,16 @@ period in ``func`` and 1.2 ns in ``shift``, hold uncertainty 50 ps. Port
 budgets count from the mean clock arrival at the block's port registers, and
 sign-off holds those registers within 0.5 ns of that mean. Your clock tree
 must therefore allow for the block's own insertion delay, which its netlist
-and parasitics give. The flow now builds the trees of both levels from
-``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with buffers about
-200 um apart, and uses ``sg13g2_buf_16`` only in the top's trunk to the
-partition clock pins. The insertion delay of the new layout is given in the
-README.
+and parasitics give. In run ``make_signoff_2`` the mean ``clk`` arrival at the
+port registers was 3.388 ns at the slow corner.
+
+The trees of both levels are built from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` with buffers about 200 um apart. ``sg13g2_buf_16`` is used
+only ahead of the trees: in the top's trunk to the partition clock pins, at
+the root of each strip's tree, and in the delay buffers that balance the trunk
+against the strips. After the tree, every ``clk`` port register more than
+0.3 ns ahead of the mean gets one buffer or delay cell on its own clock pin
+(Top-level flow, Clock tree).
 
 =========== ============================= ================================ ===========================================
 Reset       Assertion                     Release                          Minimum length
@@ -108,8 +115,8 @@ and in shift 640 ns. Each reset must be long enough to clear the bridge
 handshake in the other domain. In test mode the reset synchronizer passes
 ``rst_n`` straight through.
 
-While ``rst_n`` is low, every clock gate of the core domain is now held open,
-so the whole core domain is clocked during reset. The partition's root gate is
+While a domain's reset is asserted, every clock gate of that domain is held
+open, so the whole domain is clocked during reset. The partition's root gate is
 driven by the wrapper ``tmb_gate_enable`` (see Memory and clock-cell
 mapping), the top's block gates take the asserted reset into their enables,
 and synthesis adds the asserted reset to the enable of every gate that it
@@ -165,10 +172,16 @@ Chains         Contents                   Flip-flops        Run
 ============== ========================== ================= =================================
 
 The two core chains take the halves of one path that runs along the south
-strip and back along the north strip. The top's RTL is changing now (see Open
-items), so the flow prints the current lengths into ``scan_chains.txt`` under
-each level's reports. The scan shift simulation of every chain passed in run
-``check_scan_1``. The capture cycle was not simulated.
+strip and back along the north strip. The lengths of chains 16 and 17 come
+from a layout made before the clock-gating revision, which added flip-flops to
+the top, so use the lengths that the flow writes into ``scan_chains.txt``
+under each level's reports. The partition's chains hold all 2,110 of its
+flip-flops.
+
+The scan shift simulation of every chain passed in run ``check_scan_1``, on
+netlists made before the revision. On the revised netlists, run
+``make_signoff_2`` records it for the partition's four chains only. The
+capture cycle was not simulated.
 
 Interrupt and AHB behaviour at reset
 ------------------------------------
@@ -193,15 +206,22 @@ Port                        ``hresetn`` low (AHB domain alone)        ``rst_n`` 
 
 A transfer cut off by ``hresetn`` gets no response. A register write in
 flight then either completes intact or has no effect. An access in the first
-cycle after either reset ends is served normally. The full rules are in the
-interface page (Interface of the tone-map builder, Clocks and resets).
+cycle after ``hresetn`` ends is served normally. After ``rst_n`` ends, an
+access gets either ERROR without effect or a normal response, until the
+release has reached the AHB side. The full rules are in the interface page
+(Interface of the tone-map builder, Clocks and resets).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/`` from
-their routed databases, together with ``manifest.csv``, which lists every
-file with its size, SHA-256, source and the step that made it.
+``make handoff`` (``flow/handoff.mk``, ``scripts/handoff.py``) writes the views
+of both levels into ``build/handoff/`` from their routed databases, together
+with ``manifest.csv``, which lists every file with its size, SHA-256, source
+and the step that made it. It stops if a level's GDS or constraints differ
+from the files that its sign-off read, or if the top's GDS was merged with
+another partition GDS. Each abstract, netlist and Liberty view is written in
+an OpenROAD session of its own (``scripts/handoff_level.tcl`` and
+``scripts/handoff_liberty.tcl``), four at a time.
 
 =================== ========================================= ===================================================
 View                Levels and corners                        How it is made
@@ -228,6 +248,12 @@ is 1.08 V and 125 C, the typical corner 1.20 V and 25 C, and the fast corner
 1.32 V and -40 C. The kit's SRAMs have no -40 C view, so the fast corner pairs
 the cells with the memories' -55 C view.
 
+``make check-handoff`` (``scripts/handoff_check.py``) times both levels from
+the views alone and compares the slacks with sign-off. It also counts the four
+partitions and 20 memories in the merged top GDS (``scripts/handoff_gds.py``),
+and the count must fail on a copy with one partition removed. Both targets
+passed on the views of run ``make_signoff_2``, whose top is not signed off.
+
 The sky130 reference is synthesized only. Its hand-off is the synthesized
 netlist with its cell count and worst slack (Plan of the tone-map builder,
 Sky130 reference).
@@ -248,8 +274,9 @@ Wrapper             Used for                         IHP SG13G2                 
 ``tmb_ram_1p``      Loading memory, 1 per partition  ``RM_IHPSG13_1P_512x32_c2_bm_bist``        ``sky130_sram_2kbyte_1rw1r_32x512_8``
 ``tmb_clock_gate``  Partition root gate, block       ``sg13g2_slgcp_1``                         ``sky130_fd_sc_hd__sdlclkp_4``
                     gates of the top
-``tmb_gate_enable`` Enable of the partition root     ``sg13g2_dfrbp_1``, reset to 0, ``Q_N``    A flip-flop set in reset
-                    gate                             on the gate                                (``sky130_fd_sc_hd__dfstp_1``)
+``tmb_gate_enable`` Enable of the partition root     ``sg13g2_dfrbp_1``, reset to 0, ``Q_N``    A flip-flop set in reset, mapped to
+                    gate                             on the gate                                ``sky130_fd_sc_hd__dfstp_1``
+                                                                                                (run ``sky130_synth_2``)
 ``tmb_sync``        Two-stage synchronizers          Two reset flip-flops from synthesis        Two reset flip-flops from synthesis
 =================== ================================ ========================================== ======================================
 
@@ -287,9 +314,9 @@ sky130 byte mask                   ``wmask0`` bit i from bit 8i of the wrapper's
 ================================== ================================================================
 
 On IHP the tie-offs become tie cells at the floorplan, most of them on the
-BIST inputs (2,613 in the partition, run ``part_place_1``). The sky130 macro
-writes whole bytes, so the RTL keeps the mask constant within each 16-bit half
-of a word, which is all that the accumulator needs.
+BIST inputs (2,613 in the partition, run ``part_place_1``). The accumulator
+writes both carriers of a word at once, so the banks' bit mask is all ones,
+and the sky130 macro's byte mask is all ones with it.
 
 Two rules make both mappings behave alike, and any change to the RTL must
 keep them:
@@ -344,22 +371,37 @@ worst path there is the error-power sum.
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure, and the README gives
-the current state. The partition is signed off (``part_eco_4``). The top is
-not yet.
+The partition is signed off (run ``part_eco_4``). The top is not yet. The
+first three items stand in ``signoff/pending`` with their figures.
 
-================================= ====================================== ======================
-Item                              Last measured                          Run
-================================= ====================================== ======================
-Output hold at ``scan_out[17]``   -0.026 ns at the fast corner, one      ``make_signoff_2``
-                                  chain-end register clocked early
-``clk`` port-register skew        0.557 ns against 0.5 ns, the same      ``make_signoff_2``
-                                  register
-``levels`` at the top             the top was merged with the partition  ``make_signoff_2``
-                                  before its ECO
-Idle power over full load         see the README                         ``make_signoff_2``
-Partition's ``test_mode`` port    Not read, listed as allowed            ``make_signoff_2``
-================================= ====================================== ======================
+=================================== ============================================ ======================
+Item                                Last measured                                Run
+=================================== ============================================ ======================
+Output hold at ``scan_out[17]``     -0.026 ns at the fast corner, one chain-end  ``make_signoff_2``
+                                    register clocked early
+``clk`` port-register skew          0.557 ns against 0.5 ns, the same register   ``make_signoff_2``
+``levels`` at the top               The top was merged with the partition        ``make_signoff_2``
+                                    before its ECO stage
+Top scan shift on the revised       Not recorded                                 ``make_signoff_2``
+netlist
+=================================== ============================================ ======================
 
-Gate simulation from random starts, the partition's utilization (53.4%), the
-``hclk`` clock-pin slew and the scan port buffers pass in ``make_signoff_2``.
+The flow now puts a delay cell on the clock pin of the early register, and at
+the clock-tree stage it came within 0.3 ns of the mean (run ``top_cts_4``).
+The flow's hold exception from the partitions was removed at the same time,
+so the flow's own hold repair now covers the partition outputs. The ECO stage that
+gave the partition its pass is part of the committed flow. None of these
+changes has yet been through a routed top and its sign-off, and
+``make_signoff_2`` needed three repairs to finish the top (a diode name that
+stopped the final report and two checks that lacked a model of the enable
+flip-flop). Until a full ``make signoff`` runs through, the hand-off views
+are those of a top that is not signed off.
+
+Idle power passed at 12.4% of full load in IDLE and 12.8% in SOUND without
+traffic, against 15% (run ``make_signoff_2``, typical corner, estimate).
+That check reads sign-off's netlists and typical extraction, and
+``make signoff`` now starts it only after both levels' sign-offs. Gate
+simulation from random starts, the partition's utilization (53.4%), the
+``hclk`` clock-pin slew and the scan port buffers also passed in
+``make_signoff_2``. The partition's ``test_mode`` port is not read inside it
+and is declared only to match the top, which sign-off allows.

@@ -57,7 +57,10 @@ A reset of the AHB domain alone:
   have no reset and hold their values until the core has finished. The AHB
   master sees no response for the interrupted transfer.
 
-An access in the first cycle after either reset ends is served normally.
+An access in the first cycle after ``hresetn`` ends is served normally. After
+``rst_n`` ends, an access gets either ERROR without effect or a normal
+response, depending on whether the release has reached the AHB side. It is
+never left without a response.
 
 Top-level ports
 ---------------
@@ -148,8 +151,8 @@ Port                Dir   Width  Meaning
 ``zc_in``           in    1      Mains zero-crossing detector, asynchronous, both edges count
 ``rst_n``           in    1      Core reset, active low
 ``hresetn``         in    1      AHB reset, active low
-``scan_en``         in    1      Scan shift enable
-``test_mode``       in    1      Test mode: resets and clock gates under scan control
+``scan_en``         in    1      Scan shift enable, also the test enable of every clock gate
+``test_mode``       in    1      Test mode: ``rst_n`` bypasses the reset synchronizer
 ``scan_in``         in    19     Chains 0 to 15 in partitions (4 each), 16 and 17 core, 18 AHB
 ``scan_out``        out   19     As ``scan_in``
 =================== ===== ====== ===========================================================
@@ -180,7 +183,7 @@ Offset Name                Kind Fields
 0x040  ``SLOT_B0``..``B6`` C    [23:0] start of slot s+1 in ``clk`` cycles after the edge (0x040 + 4s)
 0x060  ``NOTCH0``..``7``   C    [31] enable, [26:16] last carrier, [10:0] first carrier (0x060 + 4n)
 0x080  ``DROPPED``         R    [15:0] symbols dropped in this frame, saturating
-0x084  ``ACCEPTED``        R    [15:0] symbols accumulated in this frame
+0x084  ``ACCEPTED``        R    [6:0] symbols accumulated in this frame
 0x090  ``DIST0``..``6``    R    [14:0] summed distance between slot s and s+1 (0x090 + 4s)
 0x0B0  ``MAPS``            R    [2:0] map count, [14:8] map ends (bit s set when a map ends at slot s)
 ====== =================== ==== ==============================================================================
@@ -286,9 +289,9 @@ frame overwrites because its first symbol of each slot writes instead of adding.
 Partition ports
 ---------------
 
-Each partition (``tmb_part``) holds carriers 512p to 512p+511. Every input but
-``clk``, ``rst_n`` and ``part_id`` is registered in the partition, and every
-output is driven from a register.
+Each partition (``tmb_part``) holds carriers 512p to 512p+511. Every
+functional input but ``clk``, ``rst_n`` and ``part_id`` is registered in the
+partition, and every output is driven from a register.
 
 ==================== ===== ====== =================================================================
 Port                 Dir   Width  Meaning
@@ -320,7 +323,7 @@ Port                 Dir   Width  Meaning
 ``tmo_map``          out   2      Map
 ``tmo_block``        out   6      Block of 8 local carriers
 ``scan_en``          in    1      Scan shift enable
-``test_mode``        in    1      Test mode
+``test_mode``        in    1      Not read inside the partition, declared to match the top
 ``scan_in``          in    4      Chains
 ``scan_out``         out   4      Chains
 ==================== ===== ====== =================================================================

@@ -148,7 +148,8 @@ bypass.
 Every memory read is captured by a register without an enable at the first
 clock edge after the read, and a read starts only when its data has a place
 downstream. Stalls hold data in later registers. This rule makes the IHP and
-sky130 memories behave alike (see the integration notes, Read behaviour).
+sky130 memories behave alike (Integration notes, Memory and clock-cell
+mapping).
 
 Frame and tone-map latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,9 +182,11 @@ Throughput and sizing
 ---------------------
 
 The sizing parameter is ``CARRIERS_PER_CYCLE`` (P) in ``tmb_pkg``. The
-partition is instantiated without a parameter override. P sets the
-error-power and accumulator lanes (P each) and the bit-loading lanes (4P). The
-bank word holds two carriers for any P.
+partition is instantiated without a parameter override. P sets the width of
+the sample port (48P bits) and the number of error-power lanes. The bank word
+holds two carriers, and the bank write and the bit-loading pipe (8 lanes) are
+written for P = 2: every write stores both carriers of a word with the bit
+mask all ones.
 
 At P = 2, lane l of beat k carries carrier ``512*(l/2) + 2*k + (l mod 2)``, so
 every partition takes 2 carriers per cycle and a symbol of 512 carriers per
@@ -192,10 +195,10 @@ partition takes 256 cycles. This meets the goal of 256 cycles per symbol.
 P = 1 is accepted by the requirements, but it would halve the throughput to
 512 cycles per symbol and fail the goal. It would also hold ``eq_ready`` low
 every other cycle, which the interface page does not allow (``eq_ready`` is low
-only while the core domain is in reset). P therefore stays at 2. At P = 1 the
-accumulate loop would stay correct because carriers 2k and 2k+1 read the same
-word in consecutive cycles and each write changes only its own half through the
-bit mask.
+only while the core domain is in reset). P therefore stays at 2. At P = 1
+carriers 2k and 2k+1 would read the same word in consecutive cycles, so each
+write would have to change only its own half through the bit mask. The RTL
+does not contain that case and was never built with P = 1.
 
 The workload run of the testbench measures both goals and prints them as
 ``FIGURE symbol_cycles N`` and ``FIGURE tonemap_cycles N``.
@@ -213,9 +216,9 @@ Both memory mappings must give the same counts.
 Memories and clock gates
 ------------------------
 
-The RTL reaches memories, clock gates and synchronizers only through the
-wrappers in ``rtl/tech/ihp`` and ``rtl/tech/sky130``. Each partition holds 5
-SRAMs, so the design holds 20.
+The RTL reaches memories, clock gates, the root-gate enable and
+synchronizers only through the wrappers in ``rtl/tech/ihp`` and
+``rtl/tech/sky130``. Each partition holds 5 SRAMs, so the design holds 20.
 
 =============== ====== ======================================= ===================== ============
 Memory          Count  IHP macro                               Size (um)             Area (um2)
@@ -226,9 +229,11 @@ Loading memory  1      ``RM_IHPSG13_1P_512x32_c2_bm_bist``     416.64 x 191.34  
 =============== ====== ======================================= ===================== ============
 
 On sky130 every memory is ``sky130_sram_2kbyte_1rw1r_32x512_8``. Clock gates
-are ``sg13g2_slgcp_1`` on IHP and ``sky130_fd_sc_hd__sdlclkp_4`` on sky130, with
-the scan enable on ``scan_en``. The pin tie-offs are listed in the integration
-notes (Memory and clock-cell mapping).
+are ``sg13g2_slgcp_1`` on IHP and ``sky130_fd_sc_hd__sdlclkp_4`` on sky130. The
+wrapper's gates have their scan enable on ``scan_en`` in both kits. The gates
+that synthesis inserts join ``scan_en`` on IHP through the scan step, and keep
+it tied low in the sky130 reference, which has no scan step. The pin tie-offs
+are listed in the integration notes (Memory and clock-cell mapping).
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~
@@ -324,7 +329,12 @@ The tree of the top balances its own port registers against the insertion
 delay inside each partition, as given by the partition's timing views. The
 trees at both levels are built from ``sg13g2_buf_2``, ``_4`` and ``_8`` only,
 with buffers about 200 um apart, the optimum repeater spacing of a ``buf_4``
-or ``buf_8`` on the clock wire's resistance and capacitance.
+or ``buf_8`` on the clock wire's resistance and capacitance. Sign-off holds
+every port register within 0.5 ns of the port registers' mean arrival. The
+top's flow therefore gives each ``clk`` port register more than 0.3 ns ahead
+of that mean one buffer or delay cell on its own clock pin, because a single
+register behind two gates was 0.557 ns early in ``make_signoff_2`` (Top-level
+flow, Clock tree).
 
 Idle power
 ~~~~~~~~~~
@@ -343,8 +353,10 @@ symbols. Only these parts are clocked in idle:
 * the clock trunk to the four root gates and the strips' trees down to their
   block gates.
 
-The idle-power script computes both ratios on the final netlist with its
-parasitics.
+The idle-power script computes both ratios on sign-off's netlists and
+typical extraction of both levels, so ``make signoff`` starts it only after
+both sign-offs have finished. Run ``make_signoff_2`` measured 12.4% in IDLE
+and 12.8% in SOUND without traffic (typical corner, estimate).
 
 IR drop
 ~~~~~~~
@@ -395,23 +407,26 @@ um2 taken above. The width was kept and the height reduced, so the partition
 is **905.28 x 1,462.86 um**, with core margins of 17.76 um and 18.90 um (the
 17.5 um margin rounded up to the site and row grid).
 
-The first full pass grew 26% from synthesis instead of 20% and read 56.6%.
-The outline was therefore derived again from a final layout's measured cell
-area, tree, hold buffers, diodes and tie cells included. After the
-clock-gating revision the trees hold only small buffers, and a trial layout
-measured 294,918 um2. At exactly 54% that needs a core of 869.76 x 1,413.72 um
-(a partition 1,451.52 um tall). The outline keeps 1,462.86 um, three rows more,
-which leaves about 2% of cell area for growth and read 52.9% in the trial.
-Its die area, 1,324,298 um2, lies inside the goal of 1,365,000 um2, and the top
-keeps its outline. The partition flow guide gives the table, and ``make
-part-outline PART_FINAL_AREA=...`` prints it again.
+The first full pass grew 26% from synthesis instead of 20% and read 56.6% (run
+``make_signoff_1``). The outline was therefore derived again from a final
+layout's measured cell area, tree, hold buffers, diodes and tie cells
+included. After the clock-gating revision the trees hold only small buffers,
+and a trial layout, which has no run record, measured 294,918 um2. At exactly
+54% that needs a core of 869.76 x 1,413.72 um (a partition 1,451.52 um tall).
+The outline keeps 1,462.86 um, three rows more, which leaves about 2% of cell
+area for growth and read 52.9% in the trial. Run ``make_signoff_2`` measured
+297,369 um2 and 53.4% at its final layout. The die area, 1,324,298 um2, lies
+inside the goal of 1,365,000 um2, and the top keeps its outline. The partition
+flow page (Partition flow, Floorplan) gives the table, and ``make part-outline
+PART_FINAL_AREA=...`` prints it again.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The four banks stand in two columns on the south core boundary, against the
 west and east core boundaries, rotated so that their pins face a central
-channel for the logic. The channel is 870 - 2 x 219.77 = 430.46 um wide.
+channel for the logic. In the final core of 869.76 um the channel is
+869.76 - 2 x 219.77 = 430.22 um wide.
 
 ================ ======================= ============= =================================================
 Macro            Place                   Orientation   Pins face
@@ -425,13 +440,12 @@ Loading memory   North end of channel,   R90           East, towards the emitter
 
 Every macro has a keep-out of 10 um on each side, clipped at the core
 boundary. The two banks of a column stand two rows (7.56 um) apart, inside
-each other's keep-out, so a column is about 1,379 um tall and leaves about
-151 um of full-width core above it for the cells under the north pins. With
-these keep-outs the cells fill about 58% of the area that remains, and
-placement runs at a target density of 62%. The stock platform's 40 um halo is
-not used because it would take about a third of the free core area and leave
-the cells at about 81% density. On each side of the loading memory the channel
-keeps (430.46 - 191.34) / 2 - 10 = 110 um for cells.
+each other's keep-out, so a column is 2 x 685.49 + 7.56 = 1,378.54 um tall.
+In the final core of 1,425.06 um that leaves 46.5 um of full-width core above
+the columns for the cells under the north pins. Placement runs at a target
+density of 62%. The stock platform's 40 um halo is not used because it would
+take about a third of the free core area. On each side of the loading memory
+the channel keeps (430.22 - 191.34) / 2 - 10 = 109.4 um for cells.
 
 Data flows from south to north. The samples enter at the south edge, the
 error-power units and accumulators sit along the pin edges of the banks, the
@@ -455,8 +469,8 @@ Power grid
 
 The partition's grid has Metal1 rails, Metal5 straps over the standard cells
 and TopMetal1 straps running north to south over the whole partition. The
-TopMetal1 straps are the partition's supply pins. Signals route on Metal1 to
-TopMetal1.
+TopMetal1 straps are the partition's supply pins. Signals route on Metal2 to
+Metal5. TopMetal1 is allowed but carries the supply.
 
 Rotated by 90 degrees, the Metal4 supply bars of the SRAMs run east to west,
 the same direction as Metal5, so Metal5 cannot reach them. The TopMetal1
@@ -544,18 +558,25 @@ The whole design also holds 20 SRAMs. The locked setting is twice the plan,
 and sign-off's size check accepts a synthesized netlist up to 1.5 times the
 setting.
 
-The first synthesis corrects the planned size of the top. The partition came
-out at 13,974 cells (12,994 without buffers), near its plan. The top's own
-logic came out at 15,537 cells (13,961 without buffers), about 1.6 times its
-plan, because it holds 3,391 flip-flops: the two input registers of every
-equalizer beat for each partition (about 880 flip-flops), the collector's
-assembly and skid registers for four partitions (about 1,000), and the
-register file with its configuration copies. None of it can be removed
-without changing the function, so the planned size of the top is 14,000 cells
-and that of the whole design about 70,000 at synthesis. Tie cells, scan and
-repair bring the placed design to 89,668 cells (17,322 in each partition and
-20,380 in the top). ``CARRIERS_PER_CYCLE`` stays at 2, because 1 would break
-the throughput of 256 cycles per symbol and the interface's ``eq_ready``.
+The first synthesis corrected the planned size of the top. The partition
+came out at 13,974 cells (12,994 without buffers), near its plan (run
+``part_place_1``). The IHP synthesis of ``make_signoff_1`` gave the top's own
+logic 15,483 cells, about 1.7 times its plan, because it holds 3,394
+flip-flops (run ``sky130_synth_2``, which recounted that synthesis): the two
+input registers of every equalizer beat for each partition (about 880
+flip-flops), the collector's assembly and skid registers for four partitions
+(about 1,000), and the register file with its configuration copies. None of
+it can be removed without changing the function, so the planned size of the
+top was raised to 14,000 cells and that of the whole design to about 70,000 at
+synthesis. Tie cells, scan and repair brought the placed top to 20,380 cells
+(run ``top_place_1``).
+
+The clock-gating revision (run record ``rtl_change_2``) replaced the
+multiplexers that held the top's registers by clock gates. In run
+``make_signoff_2`` synthesis gave 14,032 cells in each partition and 9,677 at
+the top by sign-off's count, near the first plan and well under the locked
+settings. ``CARRIERS_PER_CYCLE`` stays at 2, because 1 would break the
+throughput of 256 cycles per symbol and the interface's ``eq_ready``.
 
 Sky130 reference
 ----------------
@@ -666,6 +687,13 @@ Changes since the freeze:
 - The interrupt level that crosses to ``hclk`` leaves a register on ``clk``
   instead of a gate of seven registers, which the crossings check of the top
   found (run record ``rtl_change_1``).
+- Clock gating for idle power: the partition's root-gate enable moved into
+  ``tmb_gate_enable`` and its configuration shadow registers behind the root
+  gate, the top got block gates over the input stage, the collector and the
+  merge decision, and every gate opens while its domain's reset is asserted.
+  The first full pass had measured idle power at 47.2% of full load (run
+  records ``check_idle_power_2`` and ``rtl_change_2``). The design review
+  keeps the cases of this revision as CG-1 to CG-4.
 
 Planned figures
 ---------------

@@ -152,4 +152,4 @@ Not done
 them. The reference script does not open its inserted gates in reset, as the
 IHP synthesis now does, since the reference is not simulated at gate level.
 The RTL was not committed when it was copied, so the figures hold only for the
-copy described above. ``runs/runs.csv`` has no row for this run yet.
+copy described above.
