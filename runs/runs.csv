@@ -40,3 +40,4 @@ part_eco_4,tmb_part,ECO and sign-off,0.434,0.000,0.077,,0,298790,ECO stage of bc
 make_signoff_2,tmb_top,sign-off,0.053,0.000,-0.026,,0,370197,make signoff at 0e94d18 finished with the diode-name fix; 26 checks pass; output hold at scan_out[17] and port skew 0.557 ns at one register; levels
 make_signoff_2,tmb_top,idle power,,,,,,,check-idle-power on the final netlists: 12.4% in IDLE and 12.8% in SOUND without traffic against 15% (7.45 and 7.69 mW against 60.3 mW; typical corner; estimate)
 top_cts_4,tmb_top,clock tree,-0.236,,0.100,,,,58a63d0 clock-tree stage on make_signoff_2 placement; chain-end register at scan_out[17] 0.566 ns early gets sg13g2_dlygate4sd2_1; 1010 hold buffers; hold exception from partitions removed (same fast hold in two-corner and one-corner sessions)
+hold_margins_1,both,hold gap analysis,,,,,,,make_signoff_2 build at the fast corner: global route to extraction at 0.88 C; partition near-critical worst -0.222 ns (ECO covers); ECO gap -0.064 ns; top -0.178 ns (scan_out[17]) else -0.140 ns; partition pins -0.372 ns from placement; margins kept

@@ -12,8 +12,9 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Ask 0.2 ns more hold at the partition inputs
-# The extracted layout read hold there up to 0.15 ns worse than this session
-# did, where the root gate enable (ctl_active) needs 0.74 ns of hold.
+# Sign-off's extraction reads hold there up to 0.37 ns below this session,
+# because the stage gates drive the launching registers faster once routed
+# (runs/hold_margins_1.rst). With the 0.1 ns margin the repair aims 0.35 ns up.
 set_clock_uncertainty -hold 0.25 [get_pins -of_objects [get_cells -filter "ref_name == tmb_part" *] -filter "name == clk"]
 estimate_parasitics -placement
 puts [format "partition_hold: hold WNS %.3f ns TNS %.3f ns before" [worst_slack -min] [total_negative_slack -min]]
