@@ -5,10 +5,15 @@ PART_PLACED = $(CURDIR)/build/part/results/ihp-sg13g2/tmb_part/base/3_place.odb
 TOP_SYNTH = $(CURDIR)/build/top/results/ihp-sg13g2/tmb_top/base/1_2_yosys.v
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-bench ci-part-place ci-part-layout ci-early ci-floorplan sky130-synth sky130-sta
+.PHONY: ci ci-stages ci-model ci-function ci-bench ci-part-place ci-part-layout ci-early ci-floorplan sky130-synth sky130-sta
+.PHONY: ci-bench-both ci-bench-random ci-bench-fail
 
-ci: ci-model ci-function ci-bench ci-part-place ci-part-layout ci-floorplan ci-early
+# Independent stages run side by side, each stage's output kept together
+ci:
+	$(MAKE) --no-print-directory -j5 -O ci-stages
 	@echo "ci: 7 passed, 0 failed"
+
+ci-stages: ci-model ci-function ci-bench ci-part-place ci-part-layout ci-floorplan ci-early
 
 # Model self-test and the committed cases against a fresh generation
 ci-model:
@@ -20,29 +25,38 @@ ci-model:
 	test -z "$$(git status --porcelain -- tests/cases)"
 
 # Lock, design and bench at every level
-ci-function:
-	@for level in tmb_part tmb_top tmb_sky130; do \
-	  echo "ci: signoff function checks of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level || exit 1; \
-	done
+# The bench reads the test cases, so it waits for their regeneration.
+CI_LEVELS := tmb_part tmb_top tmb_sky130
+ci-function: $(addprefix ci-function-,$(CI_LEVELS))
+
+ci-function-%: ci-model
+	@echo "ci: signoff function checks of $*"
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$*
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The project's bench script: the runs that only it makes (the partition gate check reaches
 # inside the top), equal cycle counts on both mappings, and test=ahb from ten random starts
-ci-bench:
+ci-bench: ci-bench-both ci-bench-random ci-bench-fail
+
+ci-bench-both: ci-model
 	@echo "ci: bench on both mappings"
 	BENCH_WORK=$(CI_OUT)/bench scripts/run_bench.sh both "+test=workload" "+test=gaps" "+test=restart"
+
+ci-bench-random: ci-model
 	@echo "ci: bench from random starts"
 	BENCH_WORK=$(CI_OUT)/bench scripts/run_bench.sh random
+
+# Reuses the ihp build of ci-bench-both
+ci-bench-fail: ci-bench-both
 	@echo "ci: the bench script must fail on a run that fails"
 	! SKIP_BUILD=1 BENCH_WORK=$(CI_OUT)/bench scripts/run_bench.sh ihp "+test=no_such_test" > $(CI_OUT)/bench_fail.log 2>&1
 	grep "some runs fail" $(CI_OUT)/bench_fail.log
 
-# Partition through placement
+# Partition through placement, one ORFS stage at a time
 ci-part-place:
 	@echo "ci: partition flow through placement"
-	$(MAKE) part-place
+	$(MAKE) -j1 part-place
 
 # Placed partition: legal macros and a connected grid
 ci-part-layout: ci-part-place
@@ -63,7 +77,7 @@ ci-floorplan: ci-part-place
 ci-early: ci-part-place sky130-synth
 	@echo "ci: early sign-off of the partition"
 	signoff run signoff/tmb_part.toml -j $(SIGNOFF_CORES) --early $(PART_PLACED) --out $(CI_OUT)/tmb_part.early
-	$(MAKE) top-synth
+	$(MAKE) -j1 top-synth
 	@echo "ci: early sign-off of the top"
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH) --out $(CI_OUT)/tmb_top.early
 	@echo "ci: early sign-off of the sky130 reference"
