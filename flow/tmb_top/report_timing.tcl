@@ -9,13 +9,8 @@ read_liberty $platform/lib/sg13g2_stdcell_$lib_corner($corner).lib
 read_liberty $::env(TOP_VIEWS)/tmb_part_$corner.lib
 read_db $::env(TOP_ODB)
 
-# Time ports against the built tree once there is one
-set stage [file rootname [file tail $::env(TOP_ODB)]]
-if {[regexp {^[4-6]_} $stage]} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(TOP_MODE_SDC)
 source $platform/setRC.tcl
+set stage [file rootname [file tail $::env(TOP_ODB)]]
 
 # Take the extracted wires of the final database, the global routes before it
 # and the placement before those
@@ -27,6 +22,14 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
+
+# Time ports against the built tree once there is one
+# The wires come first, as in sign-off, because the port budgets refer to the
+# register nearest the mean arrival, chosen when the constraints are read.
+if {[regexp {^[4-6]_} $stage]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TOP_MODE_SDC)
 
 # Report the corner
 set setup [worst_slack -max]
