@@ -41,3 +41,6 @@ make_signoff_2,tmb_top,sign-off,0.053,0.000,-0.026,,0,370197,make signoff at 0e9
 make_signoff_2,tmb_top,idle power,,,,,,,check-idle-power on the final netlists: 12.4% in IDLE and 12.8% in SOUND without traffic against 15% (7.45 and 7.69 mW against 60.3 mW; typical corner; estimate)
 top_cts_4,tmb_top,clock tree,-0.236,,0.100,,,,58a63d0 clock-tree stage on make_signoff_2 placement; chain-end register at scan_out[17] 0.566 ns early gets sg13g2_dlygate4sd2_1; 1010 hold buffers; hold exception from partitions removed (same fast hold in two-corner and one-corner sessions)
 hold_margins_1,both,hold gap analysis,,,,,,,make_signoff_2 build at the fast corner: global route to extraction at 0.88 C; partition near-critical worst -0.222 ns (ECO covers); ECO gap -0.064 ns; top -0.178 ns (scan_out[17]) else -0.140 ns; partition pins -0.372 ns from placement; margins kept
+make_signoff_3,tmb_part,sign-off,0.434,0.000,0.077,,0,298792,make signoff at 58a63d0 in one piece; SIGNOFF PASS 28 checks (lock not applicable in a clone); utilization 53.4%
+make_signoff_3,tmb_top,sign-off,0.390,0.000,0.045,,0,367594,make signoff at 58a63d0; every design check passes; verdict FAIL only on three stale pending rows (removed in 415d967); port skew 0.429 ns; output hold +0.111 ns
+make_signoff_3,tmb_top,idle power,,,,,,,check-idle-power after both sign-offs: 12.0% in IDLE and 12.4% in SOUND against 15% (7.18 and 7.43 mW against 59.7 mW; typical corner; estimate)
