@@ -104,9 +104,10 @@ for tech in $TECHS; do
   # build, unless SKIP_BUILD reuses the last binary
   if [ -z "${SKIP_BUILD:-}" ]; then
     verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style "${X_FLAGS[@]}" \
-      --timescale 1ns/1ps +define+FUNCTIONAL +define+UNIT_DELAY= \
+      --timescale 1ns/1ps +define+FUNCTIONAL +define+UNIT_DELAY= +define+KIT_${tech^^} \
       --top-module tmb_tb -Mdir "$work/obj" -o tmb_tb \
-      "${models[@]}" "${rtl[@]}" tb/tmb_tb.sv tb/tmb_gate_check.sv > "$work/build.log" 2>&1 || {
+      "${models[@]}" "${rtl[@]}" tb/tmb_tb.sv tb/tmb_gate_check.sv tb/tmb_port_check.sv \
+      > "$work/build.log" 2>&1 || {
         tail -30 "$work/build.log"
         echo "== build of $tech failed, see $work/build.log"
         exit 1
