@@ -15,16 +15,16 @@ tmb_part,timed_endpoints,10538
 tmb_part,wire_length_um,998247
 tmb_top,bench_symbol_cycles,256
 tmb_top,bench_tonemap_cycles,1092
-tmb_top,cell_area_um2,370197
+tmb_top,cell_area_um2,367594
 tmb_top,core_area_um2,6.80228e+06
 tmb_top,die_area_um2,7.00899e+06
-tmb_top,excepted_endpoints,5212
+tmb_top,excepted_endpoints,5218
 tmb_top,exceptions,20
-tmb_top,hold_slack_ns,-0.026091
+tmb_top,hold_slack_ns,0.044649
 tmb_top,max_delays_ns,48.695
 tmb_top,period_ns,8.695
-tmb_top,power_mw,33.5707
-tmb_top,setup_slack_ns,0.052649
+tmb_top,power_mw,33.1893
+tmb_top,setup_slack_ns,0.390259
 tmb_top,synth_cells,9677
-tmb_top,timed_endpoints,18025
-tmb_top,wire_length_um,1.39634e+06
+tmb_top,timed_endpoints,18028
+tmb_top,wire_length_um,1.39037e+06
