@@ -8,8 +8,9 @@ them, and 20 SRAMs, five in each partition. The equalizer stream enters on the
 south edge, and the tone-map stream and the AHB-Lite slave leave on the north
 edge. What the block does at its ports and registers is specified in the
 interface page (Interface of the tone-map builder), and how it is built in the
-plan (Plan of the tone-map builder). The block is not signed off as a whole
-yet. The items that are still open are listed at the end of this page.
+plan (Plan of the tone-map builder). Both levels are signed off in release
+1.0 (run ``release_1_0``). The items that are still open are listed at the
+end of this page.
 
 Figures on this page name the run record in ``runs/`` that measured them.
 
@@ -252,7 +253,8 @@ the cells with the memories' -55 C view.
 the views alone and compares the slacks with sign-off. It also counts the four
 partitions and 20 memories in the merged top GDS (``scripts/handoff_gds.py``),
 and the count must fail on a copy with one partition removed. Both targets
-passed on the views of run ``make_signoff_2``, whose top is not signed off.
+passed on the views of release 1.0, whose two levels are signed off (run
+``release_1_0``): the views gave the sign-off slacks to the picosecond.
 
 The sky130 reference is synthesized only. Its hand-off is the synthesized
 netlist with its cell count and worst slack (Plan of the tone-map builder,
@@ -371,37 +373,33 @@ worst path there is the error-power sum.
 Open items
 ----------
 
-The partition is signed off (run ``part_eco_4``). The top is not yet. The
-first three items stand in ``signoff/pending`` with their figures.
+Both levels gave SIGNOFF PASS in release 1.0, in ``make signoff`` from a
+clean checkout and again with ``signoff run --release`` (run
+``release_1_0``). No pending row is open. What stays open:
 
 =================================== ============================================ ======================
-Item                                Last measured                                Run
+Item                                State                                        Run
 =================================== ============================================ ======================
-Output hold at ``scan_out[17]``     -0.026 ns at the fast corner, one chain-end  ``make_signoff_2``
-                                    register clocked early
-``clk`` port-register skew          0.557 ns against 0.5 ns, the same register   ``make_signoff_2``
-``levels`` at the top               The top was merged with the partition        ``make_signoff_2``
-                                    before its ECO stage
-Top scan shift on the revised       Not recorded                                 ``make_signoff_2``
-netlist
+sky130 reference                    Synthesized only, so its sign-off is         ``sky130_synth_2``
+                                    PARTIAL (function checks pass)
+Partition insertion delay           About 3.1 ns at the slow corner, not the     ``make_signoff_3``
+                                    planned 1.5 ns
+Top hold margins                    Below the worst measured loss to             ``hold_margins_1``
+                                    extraction; sign-off passes
+Mutants 21, 23 and 107              Survive sign-off's mutant check, whose       ``mutants_2``
+                                    bench cannot look inside; the bench
+                                    script's pin checks catch 21 and 23
 =================================== ============================================ ======================
 
-The flow now puts a delay cell on the clock pin of the early register, and at
-the clock-tree stage it came within 0.3 ns of the mean (run ``top_cts_4``).
-The flow's hold exception from the partitions was removed at the same time,
-so the flow's own hold repair now covers the partition outputs. The ECO stage that
-gave the partition its pass is part of the committed flow. None of these
-changes has yet been through a routed top and its sign-off, and
-``make_signoff_2`` needed three repairs to finish the top (a diode name that
-stopped the final report and two checks that lacked a model of the enable
-flip-flop). Until a full ``make signoff`` runs through, the hand-off views
-are those of a top that is not signed off.
+The port-register clock cell found no register early by more than 0.3 ns on
+the release tree, and the widest port register was 0.429 ns from the mean at
+sign-off. The flow's own hold repair covers the partition outputs.
 
-Idle power passed at 12.4% of full load in IDLE and 12.8% in SOUND without
-traffic, against 15% (run ``make_signoff_2``, typical corner, estimate).
+Idle power passed at 12.0% of full load in IDLE and 12.4% in SOUND without
+traffic, against 15% (run ``make_signoff_3``, typical corner, estimate).
 That check reads sign-off's netlists and typical extraction, and
 ``make signoff`` now starts it only after both levels' sign-offs. Gate
 simulation from random starts, the partition's utilization (53.4%), the
 ``hclk`` clock-pin slew and the scan port buffers also passed in
-``make_signoff_2``. The partition's ``test_mode`` port is not read inside it
+``make_signoff_3`` and in the release run. The partition's ``test_mode`` port is not read inside it
 and is declared only to match the top, which sign-off allows.
