@@ -45,3 +45,6 @@ make_signoff_3,tmb_part,sign-off,0.434,0.000,0.077,,0,298792,make signoff at 58a
 make_signoff_3,tmb_top,sign-off,0.390,0.000,0.045,,0,367594,make signoff at 58a63d0; every design check passes; verdict FAIL only on three stale pending rows (removed in 415d967); port skew 0.429 ns; output hold +0.111 ns
 make_signoff_3,tmb_top,idle power,,,,,,,check-idle-power after both sign-offs: 12.0% in IDLE and 12.4% in SOUND against 15% (7.18 and 7.43 mW against 59.7 mW; typical corner; estimate)
 mutants_2,tmb_top,bench checks,,,,,,,tb/tmb_port_check.sv in scripts/run_bench.sh: memory read-and-write and clock-gate SCE checks; wrapper-level mutants 21 and 23 fail 12 and 14 of 14 ihp runs; clean runs pass on both mappings and from 10 random starts; sign-off mutant score unchanged (bench may not look inside)
+release_1_0,tmb_part,sign-off,0.434,0.000,0.077,,0,298792,make signoff at 415d967 (release 1.0) in one piece; SIGNOFF PASS 28 checks; signoff run --release SIGNOFF PASS 30 checks; every figure equal to make_signoff_3
+release_1_0,tmb_top,sign-off,0.390,0.000,0.045,,0,367594,make signoff at 415d967 (release 1.0); SIGNOFF PASS 29 checks; signoff run --release SIGNOFF PASS 31 checks; every figure equal to make_signoff_3
+release_1_0,tmb_top,idle power,,,,,,,check-idle-power in the release run: 12.0% in IDLE and 12.4% in SOUND against 15% (typical corner; estimate); make signoff ended signoff: PASS

@@ -4,57 +4,61 @@ This block estimates the channel of a G.hn powerline link over 2,048 carriers in
 
 ![Routed top level: four partitions in a row between the south and north strips](doc/images/tmb_top_routed.png)
 
-The picture shows the routed top level of run `make_signoff_3`, made by `make top-image` and reduced for this page by `make doc-images`.
+The picture shows the routed top level of release 1.0 (run `release_1_0`), made by `make top-image` and reduced for this page as `make doc-images` does. `doc/images/` also holds the placed top and the placed and routed partition of the same run.
+
+## Release
+
+Release 1.0 is commit `415d967`. `make signoff` from a clean checkout of it gave SIGNOFF PASS on `tmb_part` and `tmb_top`, every project check passed, and `signoff run --release` then gave SIGNOFF PASS on both levels (30 and 31 checks, `runs/release_1_0.rst`). Later commits add records, documents and the bench script's pin checks, and change no part of the build.
 
 ## Targets and results
 
-The figures come from `make signoff` at commit `58a63d0` (run `make_signoff_3`), except where a row names another run. `runs/runs.csv` lists every run, and `runs/*.rst` holds a record of each one that decided something. Figures marked as estimates rest on an abstract, a netlist without wires, a typical-only SRAM view or propagated activity.
+The figures come from `make signoff` at commit `415d967` (run `release_1_0`), which repeated every figure of `make_signoff_3` at commit `58a63d0` exactly, except where a row names another run. `runs/runs.csv` lists every run, and `runs/*.rst` holds a record of each one that decided something. Figures marked as estimates rest on an abstract, a netlist without wires, a typical-only SRAM view or propagated activity.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make_signoff_3` |
-| Top sign-off | SIGNOFF PASS | every check of the design passes; the verdict was FAIL only on three stale pending rows, removed since | `make_signoff_3` |
-| Partition setup, slow corner, `func` | 0 ns | +0.434 ns (sign-off, extracted) | `make_signoff_3` |
-| Partition hold, fast corner | 0 ns | +0.077 ns | `make_signoff_3` |
-| Top setup, slow corner, `func` | 0 ns | +0.390 ns (sign-off, extracted) | `make_signoff_3` |
-| Top hold, fast corner | 0 ns | +0.045 ns; outputs +0.111 ns | `make_signoff_3` |
-| Top port skew, `clk`, slow | 0.5 ns | 0.429 ns | `make_signoff_3` |
-| Top clock-pin slew, typical | 150 ps | 104 ps | `make_signoff_3` |
-| Flat timing of both levels | 0 ns | setup +0.390 ns, hold +0.045 ns, every mode and corner | `make_signoff_3` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | `release_1_0` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | `release_1_0` |
+| Partition setup, slow corner, `func` | 0 ns | +0.434 ns (sign-off, extracted) | `release_1_0` |
+| Partition hold, fast corner | 0 ns | +0.077 ns | `release_1_0` |
+| Top setup, slow corner, `func` | 0 ns | +0.390 ns (sign-off, extracted) | `release_1_0` |
+| Top hold, fast corner | 0 ns | +0.045 ns; outputs +0.111 ns | `release_1_0` |
+| Top port skew, `clk`, slow | 0.5 ns | 0.429 ns | `release_1_0` |
+| Top clock-pin slew, typical | 150 ps | 104 ps | `release_1_0` |
+| Flat timing of both levels | 0 ns | setup +0.390 ns, hold +0.045 ns, every mode and corner | `release_1_0` |
 | Cycles per sounding symbol | at most 256 | 256 | testbench `+test=workload` |
 | Last sounding beat to last tone-map beat | at most 2,500 cycles | 1,092 | testbench `+test=workload` |
 | Both memory mappings, same cycle counts | identical | identical in every line of every run | `scripts/run_bench.sh both` |
-| Partition utilization | 54% | 53.4% at the final layout (297,393 um2 of cells) | `make_signoff_3` |
-| Partition outline (goal) | at most 1,365,000 um2 | 905.28 x 1,462.86 um, 1,324,298 um2 | `make_signoff_3` |
-| Top outline (goal) | at most 7,020,000 um2 | 3,745.92 x 1,871.10 um, 7,008,991 um2 | `make_signoff_3` |
-| Channels between partitions | at most 30 um | 29.76 um | `make_signoff_3`, `scripts/check_channels.py` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `make_signoff_3`, `scripts/check_tm2.py` |
-| Scan shift | every chain | 19 chains of the top and 4 of the partition shift through | `make_signoff_3` |
-| Idle power against full load | within 15% | 12.0% in IDLE, 12.4% in SOUND without traffic: 7.18 and 7.43 mW against 59.7 mW, typical corner (estimate; 47.2% before the clock-gating revision) | `make_signoff_3` |
-| Power on the workload, typical | recorded | partition 6.40 mW; top's own cells and memories 33.2 mW | `make_signoff_3` |
-| IR drop, top | recorded | 1.08 mV (0.09%) | `make_signoff_3` |
-| Partition cells (ceiling 32,000) | about 16,000 | 14,032 at synthesis | `make_signoff_3` |
-| Top cells, own logic (ceiling 18,000) | about 9,000 | 9,677 at synthesis | `make_signoff_3` |
+| Partition utilization | 54% | 53.4% at the final layout (297,393 um2 of cells) | `release_1_0` |
+| Partition outline (goal) | at most 1,365,000 um2 | 905.28 x 1,462.86 um, 1,324,298 um2 | `release_1_0` |
+| Top outline (goal) | at most 7,020,000 um2 | 3,745.92 x 1,871.10 um, 7,008,991 um2 | `release_1_0` |
+| Channels between partitions | at most 30 um | 29.76 um | `release_1_0`, `scripts/check_channels.py` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `release_1_0`, `scripts/check_tm2.py` |
+| Scan shift | every chain | 19 chains of the top and 4 of the partition shift through | `release_1_0` |
+| Idle power against full load | within 15% | 12.0% in IDLE, 12.4% in SOUND without traffic: 7.18 and 7.43 mW against 59.7 mW, typical corner (estimate; 47.2% before the clock-gating revision) | `release_1_0` |
+| Power on the workload, typical | recorded | partition 6.40 mW; top's own cells and memories 33.2 mW | `release_1_0` |
+| IR drop, top | recorded | 1.08 mV (0.09%) | `release_1_0` |
+| Partition cells (ceiling 32,000) | about 16,000 | 14,032 at synthesis | `release_1_0` |
+| Top cells, own logic (ceiling 18,000) | about 9,000 | 9,677 at synthesis | `release_1_0` |
 | sky130 reference at 80 MHz (ss, 1.60 V, 100 C) | recorded | 48,068 cells, setup WNS -0.804 ns (estimate) | `sky130_synth_2` |
 
 ## Closed and open
 
 Closed:
 
-- Both levels are built from a clean checkout by one `make signoff`, which ran through in one piece in `make_signoff_3`. The partition gave SIGNOFF PASS. Every check of the top passed, and its verdict failed only because three pending rows of the previous run no longer had anything under them.
-- Every project check passes in that run: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views and their check.
+- Both levels are signed off. `make signoff` from a clean checkout of the release commit ran through in one piece, gave SIGNOFF PASS on `tmb_part` (28 checks) and `tmb_top` (29 checks), and every project check passed: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views and their check. `signoff run --release` passed on both levels, with the locked limits and the recorded figures compared. No pending row is open.
+- `make_signoff_3` at `58a63d0` built the same layout and gave the same figures. Its top failed only because three pending rows of `make_signoff_2` no longer had anything under them, and they were removed for the release.
 - The chain-end register that was 0.557 ns early in `make_signoff_2` is covered by the port-register clock cell (`runs/top_cts_4.rst`). The flow's hold exception from the partitions is removed, since the flow loads each corner's own view.
 - The hold margins were derived from the measured gap between global routing and extraction (`runs/hold_margins_1.rst`) and kept.
-- CI runs its independent stages side by side.
+- Mutants 21 and 23, which no port shows, are caught by pin checks bound into the memories and clock gates, which `scripts/run_bench.sh` compiles (`runs/mutants_2.rst`).
+- CI runs its independent stages side by side: a full `.ci/run` took 27.5 minutes at low priority beside the release run.
 
 Open:
 
-- The top has not yet given SIGNOFF PASS in a run of its own. The rows were removed in `415d967`, and the release run repeats the build from that commit.
 - The sky130 reference is synthesized only, as the requirements ask, so its sign-off is PARTIAL by design (design, size, bench, coverage and mutants pass).
+- Sign-off's own mutant check cannot use bound checks, so its survivors stay 21, 23 and 107 (28 of 30 caught at the top). Mutant 107 is equivalent at the ports of the top. The partition's `test_mode` port is unread and listed under [[allow]].
 - The partition's insertion delay stays about 3.1 ns at the slow corner, not the planned 1.5 ns, and the top balances its port registers to it with a few buffers at the trunk root.
-- The top's global-route hold margin (0.1 ns) and the uncertainty at the partition pins (0.25 ns) lie below the worst measured loss to extraction (0.178 ns and 0.372 ns). Sign-off passes, but by the repair overshooting (`runs/hold_margins_1.rst`).
-- Mutants 21 and 23 survive at the top: no port of the top or of a partition shows them. The partition's `test_mode` port is unread and listed under [[allow]].
-- `lock` is not applicable when sign-off runs in a clone outside the project's own folder, where the locked files cannot be reached.
+- The top's global-route hold margin (0.1 ns) and the uncertainty at the partition pins (0.25 ns) lie below the worst measured loss to extraction (0.178 ns and 0.372 ns). Sign-off passes, partly because the repair overshoots (`runs/hold_margins_1.rst`).
+- `lock` is compared only when sign-off runs in the project's own folder, as the release runs did. It is not applicable in the clones that `make signoff` was run in.
 
 ## Building
 
