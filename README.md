@@ -70,7 +70,7 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make part-place` | Partition through detailed placement, `build/part` |
 | `make top-place` | Top level through detailed placement, `build/top` |
 | `make part-final`, `make top-final` | Routed GDS of each level |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each and the project's own checks, steps side by side with a status each in `build/signoff_steps` (about 2.5 hours on 15 cores) |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each and the project's own checks, steps side by side with a status each in `build/signoff_steps` (about 2 h 40 min to 2 h 50 min on 15 cores) |
 | `make sky130-sta` | sky130 reference synthesis and timing, `build/sky130` |
 | `scripts/run_bench.sh both` | Testbench on both memory mappings, with the cycle counts compared; `random` runs it from ten random starts |
 | `make handoff`, `make check-handoff` | Hand-off views in `build/handoff` with a manifest, and their check against sign-off |
