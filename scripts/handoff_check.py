@@ -22,6 +22,15 @@ FLAT_RESULT = re.compile(r"^flat_timing: \S+ \S+ setup WNS (\S+) TNS \S+ hold WN
 FLAT_PORTS = re.compile(r"^flat_timing: \S+ \S+ ports included setup WNS (\S+) hold WNS (\S+)$", re.M)
 PARTLY = re.compile(r"^Found (\d+) partially unannotated drivers", re.M)
 UNKNOWN = re.compile(r"^\[WARNING STA-\d+\] .*\.spef line \d+, .* not found", re.M)
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency", "set_clock_transition",
+    "set_propagated_clock", "set_clock_groups", "set_timing_derate", "set_case_analysis", "set_driving_cell",
+    "set_input_transition", "set_load", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay",
+    "set_false_path", "set_multicycle_path", "set_max_transition", "set_max_capacitance", "set_max_fanout",
+    "set_disable_timing", "set_clock_sense", "set_sense", "set_logic_zero", "set_logic_one", "set_operating_conditions",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells",
+               "all_inputs", "all_outputs", "all_clocks"}
 
 
 def say(text):
@@ -33,7 +42,7 @@ def expected_files(part, top):
     for design in (part.design, top.design):
         names += [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_physical.v"]
         names += [f"{design}_{corner}.spef" for corner in CORNERS.values()]
-        names += [f"{design}_{mode}.sdc" for mode in MODES]
+        names += [f"{design}_{mode}_{role}.sdc" for mode in MODES for role in CORNERS]
     names += [f"{part.design}_{role}.lib" for role in CORNERS]
     return names
 
@@ -54,6 +63,34 @@ def check_manifest(handoff, names):
         elif int(rows[name]["bytes"]) != path.stat().st_size or rows[name]["sha256"] != sha256(path):
             problems.append(f"{name} differs from its manifest row")
     say(f"manifest: {len(rows)} rows, {len(names)} views expected, {len(problems)} problems")
+    return problems
+
+
+def plain_problems(path):
+    """SDC commands and object queries only: no Tcl command, procedure, variable or helper"""
+    path = pathlib.Path(path)
+    problems = []
+    commands = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        where = f"{path.name} line {number}"
+        outside = re.sub(r"\{[^{}]*\}", "{}", text)
+        command = text.split()[0]
+        if command not in SDC_COMMANDS:
+            problems.append(f"{where}: {command} is not an SDC command")
+        if "$" in outside:
+            problems.append(f"{where}: reads a Tcl variable")
+        for called in re.findall(r"\[\s*([^\s\]]+)", outside):
+            if called not in SDC_QUERIES:
+                problems.append(f"{where}: calls {called}")
+        if ";" in outside or outside.endswith("\\"):
+            problems.append(f"{where}: more than one command on the line")
+        commands += 1
+    if not commands:
+        problems.append(f"{path.name}: no SDC commands")
+    say(f"plain SDC: {path.name}, {commands} commands, {len(problems)} problems")
     return problems
 
 
@@ -85,8 +122,13 @@ def run(command, log, environment):
     return log.read_text()
 
 
+def sdc_name(design, mode, corner):
+    return f"{design}_{mode}_{next(role for role, name in CORNERS.items() if name == corner)}.sdc"
+
+
 def level_session(level, mode, corner, handoff, work):
-    environment = {"HANDOFF_LEVEL": level, "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner, "HANDOFF_DIR": str(handoff)}
+    environment = {"HANDOFF_LEVEL": level, "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner, "HANDOFF_DIR": str(handoff),
+                   "HANDOFF_SDC": str(handoff / sdc_name(level, mode, corner))}
     command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(ROOT / "scripts/handoff_timing.tcl")]
     text = run(command, work / f"{level}_{mode}_{corner}.log", environment)
     found = LEVEL_RESULT.search(text)
@@ -99,7 +141,7 @@ def flat_session(part, top, mode, corner, handoff, work):
                    "FLAT_PART_NETLIST": str(handoff / f"{part}_physical.v"),
                    "FLAT_TOP_SPEF": str(handoff / f"{top}_{corner}.spef"),
                    "FLAT_PART_SPEF": str(handoff / f"{part}_{corner}.spef"),
-                   "FLAT_SDC": str(handoff / f"{top}_{mode}.sdc")}
+                   "FLAT_SDC": str(handoff / sdc_name(top, mode, corner))}
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/flat_timing.tcl")]
     text = run(command, work / f"flat_{mode}_{corner}.log", environment)
     inside, ports = FLAT_RESULT.search(text), FLAT_PORTS.search(text)
@@ -129,7 +171,14 @@ def main():
     parser.add_argument("--part-define", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--top-define", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--plain", nargs="+", metavar="SDC", help="only check that these files are plain SDC")
     args = parser.parse_args()
+    if args.plain:
+        problems = [problem for path in args.plain for problem in plain_problems(path)]
+        for problem in problems:
+            say(problem)
+        say("FAIL" if problems else "PASS")
+        sys.exit(1 if problems else 0)
     build = pathlib.Path(args.build).resolve()
     handoff = pathlib.Path(args.handoff).resolve()
     work = pathlib.Path(args.work).resolve()
@@ -138,8 +187,12 @@ def main():
     part = Level(args.part_config, dict(item.split("=", 1) for item in args.part_define), build)
     top = Level(args.top_config, dict(item.split("=", 1) for item in args.top_define), build)
 
-    # Check the manifest and the sign-off runs to compare with
-    problems = check_manifest(handoff, expected_files(part, top))
+    # Check the manifest, the plain constraints and the sign-off runs to compare with
+    names = expected_files(part, top)
+    problems = check_manifest(handoff, names)
+    for name in names:
+        if name.endswith(".sdc") and (handoff / name).exists():
+            problems += plain_problems(handoff / name)
     for level in (part, top):
         reason = match_signoff(level)
         if reason:
@@ -174,8 +227,11 @@ def main():
         if partly or unknown:
             problems.append(f"{design} {mode} {corner}: {partly} drivers partly annotated, {unknown} SPEF names unknown")
         figures = level.report["figures"]
-        setup = figures[f"setup_slack_{mode}_{corner}_ns"]
-        hold = figures[f"hold_slack_{mode}_{corner}_ns"]
+        setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
+        hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
+        if setup is None or hold is None:
+            problems.append(f"{design} {mode} {corner}: sign-off reports no slack to compare with")
+            continue
         verdict = "ok" if within(result[0], setup) and within(result[1], hold) else "differs"
         if verdict != "ok":
             problems.append(f"{design} {mode} {corner}: slack beyond {TOLERANCE:.0%} of sign-off")
@@ -184,9 +240,9 @@ def main():
 
     # Show the flat figures beside both sign-offs
     # The flat session times the paths across the partition boundary, which neither level's
-    # sign-off sees, and its port budgets count from a mean clock arrival that includes the
-    # partitions' registers. Its slack is reported, and only a missing or partly annotated
-    # session fails here, because check-flat-timing judges the figures.
+    # sign-off sees. Its port budgets count from the top's reference pins in the hand-off SDC.
+    # Its slack is reported, and only a missing or partly annotated session fails here, because
+    # check-flat-timing judges the figures.
     say(f"{'flat':5} {'corner':16} {'setup':>9} {'hold':>9} {'inside':>9} {'hold':>9}   "
         f"{'top setup':>9} {'hold':>9} {'part setup':>10} {'hold':>9}")
     for (mode, corner), (result, text) in flats.items():

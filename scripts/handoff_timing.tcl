@@ -35,20 +35,15 @@ link_design $level
 set spef $views/${level}_$corner.spef
 read_spef $spef
 
-# Constrain the mode as sign-off does
-# The mode comes from the hand-off file alone, so a value left in the environment is dropped.
+# Constrain the mode from the plain hand-off file alone
 unset -nocomplain ::env(SIGNOFF_MODE)
-set ::clock_tree_built 1
-source $views/${level}_$mode.sdc
-set_propagated_clock [all_clocks]
+read_sdc $::env(HANDOFF_SDC)
+if {[info commands at_mean_arrival] ne ""} {
+  error "handoff_timing: $::env(HANDOFF_SDC) loaded the sign-off helper"
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-
-# Read the parasitics again
-# Port budgets ask for clock arrivals while the SDC is read, and the timer then keeps each
-# net's reduced model, which the loads set after them would not reach.
-read_spef $spef
 report_parasitic_annotation
 
 # Report the worst paths
