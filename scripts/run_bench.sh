@@ -80,10 +80,13 @@ kit_models() {
 }
 
 # list the RTL from the design description, with the chosen kit's wrappers
+# RTL_DIR points the build at a copy of rtl/ (a planted mutant, for example).
+RTL_DIR=${RTL_DIR:-rtl}
+
 rtl_files() {
   local tech=$1
   python3 -c 'import json; print("\n".join(json.load(open("designs/tmb_top.json"))["files"]))' |
-    sed "s#rtl/tech/ihp/#rtl/tech/$tech/#"
+    sed "s#^rtl/tech/ihp/#rtl/tech/$tech/#; s#^rtl/#$RTL_DIR/#"
 }
 
 any_failed=0
