@@ -453,9 +453,10 @@ Partition insertion delay           About 3.1 ns at the slow corner, not the    
                                     planned 1.5 ns
 Top hold margins                    Below the worst measured loss to             ``hold_margins_1``
                                     extraction; sign-off passes
-Mutants 21, 23 and 107              Survive sign-off's mutant check, whose       ``mutants_2``
-                                    bench cannot look inside; the bench
-                                    script's pin checks catch 21 and 23
+Mutants 1, 4, 22, 25, 94, 107 (top) Survive sign-off's mutant check, whose       ``mutants_3``
+and 8 (partition)                   testbench cannot look inside. None changes
+                                    a port. The bench script's bound checks
+                                    catch 8, 22 and 25.
 =================================== ============================================ ======================
 
 The port-register clock cell found no register early by more than 0.3 ns on

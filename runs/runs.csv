@@ -48,3 +48,5 @@ mutants_2,tmb_top,bench checks,,,,,,,tb/tmb_port_check.sv in scripts/run_bench.s
 release_1_0,tmb_part,sign-off,0.434,0.000,0.077,,0,298792,make signoff at 415d967 (release 1.0) in one piece; SIGNOFF PASS 28 checks; signoff run --release SIGNOFF PASS 30 checks; every figure equal to make_signoff_3
 release_1_0,tmb_top,sign-off,0.390,0.000,0.045,,0,367594,make signoff at 415d967 (release 1.0); SIGNOFF PASS 29 checks; signoff run --release SIGNOFF PASS 31 checks; every figure equal to make_signoff_3
 release_1_0,tmb_top,idle power,,,,,,,check-idle-power in the release run: 12.0% in IDLE and 12.4% in SOUND against 15% (typical corner; estimate); make signoff ended signoff: PASS
+mutants_3,tmb_top,bench checks,,,,,,,release 1.0 survivors traced: 1 and 4 equivalent (proved on the sky130 mapping); 25 94 107 equivalent at the ports (reasoned); bound checks in scripts/run_bench.sh catch 8 22 25; sign-off scores unchanged (top 26/30 and 18/20; partition 29/30)
+ci_install_1,all,ci,,,,,,,.ci/run at 0ac45f4 with HOME empty and the time package removed: installed time and passed (7 stages) in 1798 s beside other runs

@@ -49,16 +49,17 @@ Closed:
 - `make_signoff_3` at `58a63d0` built the same layout and gave the same figures. Its top failed only because three pending rows of `make_signoff_2` no longer had anything under them, and they were removed for the release.
 - The chain-end register that was 0.557 ns early in `make_signoff_2` is covered by the port-register clock cell (`runs/top_cts_4.rst`). The flow's hold exception from the partitions is removed, since the flow loads each corner's own view.
 - The hold margins were derived from the measured gap between global routing and extraction (`runs/hold_margins_1.rst`) and kept.
-- Mutants 21 and 23, which no port shows, are caught by pin checks bound into the memories and clock gates, which `scripts/run_bench.sh` compiles (`runs/mutants_2.rst`).
-- CI runs its independent stages side by side: a full `.ci/run` took 27.5 minutes at low priority beside the release run.
+- Every survivor of the release 1.0 mutant check was traced to the ports (`runs/mutants_3.rst`). Mutants 1 and 4 are equivalent by sign-off's own proof on the sky130 mapping, and 25, 94 and 107 by written reasons. Checks bound inside the design, which `scripts/run_bench.sh` compiles, catch 8 (the partition's root gate never closing), 22 (a read beside each write in the loading memory) and 25, each shown failing on its planted mutant. The sign-off testbench now also resets the core in every phase after SOUND and checks `ahb_hreadyout` between transfers.
+- The hand-off SDC is plain SDC, one file for each level, mode and corner, with every port budget against the register clock pin that sign-off selects and the mean clock latencies given. `make check-handoff` times both levels from the hand-off files alone and fails on an SDC with a `source` line, a procedure or a variable.
+- `.ci/run` installs the Debian packages of any missing tool it uses (`make`, `bc`, `git`, `coreutils`, `time`, `verilator`) and pip, and names the tools that no registry provides. With `HOME` set to an empty folder and the `time` package removed beforehand, it installed `time` and passed in 30 minutes beside other runs (commit `0ac45f4`).
+- CI runs its independent stages side by side.
 
 Open:
 
 - The sky130 reference is synthesized only, as the requirements ask, so its sign-off is PARTIAL by design (design, size, bench, coverage and mutants pass).
-- Sign-off's own mutant check cannot use bound checks, so its survivors stay 21, 23 and 107 (28 of 30 caught at the top). Mutant 107 is equivalent at the ports of the top. The partition's `test_mode` port is unread and listed under [[allow]].
+- Sign-off's own mutant check, whose testbench may not look inside the design, still counts 1, 4, 22, 25, 94 and 107 as survivors at the top (26 of 30 and 18 of 20 caught) and 8 at the partition (29 of 30), in the release 1.0 draw and again with the new testbench (`runs/mutants_3.rst`). Both levels pass the bar. Mutants 25, 94 and 107 are equivalent at the ports by reasoning, not by a formal proof. The partition's `test_mode` port is unread and listed under [[allow]].
 - The partition's insertion delay stays about 3.1 ns at the slow corner, not the planned 1.5 ns, and the top balances its port registers to it with a few buffers at the trunk root.
 - The top's global-route hold margin (0.1 ns) and the uncertainty at the partition pins (0.25 ns) lie below the worst measured loss to extraction (0.178 ns and 0.372 ns). Sign-off passes, partly because the repair overshoots (`runs/hold_margins_1.rst`).
-- `lock` is compared only when sign-off runs in the project's own folder, as the release runs did. It is not applicable in the clones that `make signoff` was run in.
 
 ## Building
 
@@ -76,6 +77,8 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make handoff`, `make check-handoff` | Hand-off views in `build/handoff` with a manifest, and their check against sign-off |
 
 `build/` holds every generated file and is never committed.
+
+Sign-off's `lock` check compares the project with the specification's locked limits, which it looks for in a fixed place beside the checkout, so a clone made anywhere else reports `lock` as not applicable. To make a release run that compares it, clone the release commit next to the project's own checkout, link its `build` to an empty folder, and run `make signoff` there. Then run `signoff run signoff/tmb_part.toml --release --out build/signoff_release/tmb_part` and the same for `tmb_top`, which also compare the recorded figures in `runs/signoff.csv`.
 
 ## Documents
 
