@@ -9,7 +9,7 @@ south edge, and the tone-map stream and the AHB-Lite slave leave on the north
 edge. What the block does at its ports and registers is specified in the
 interface page (Interface of the tone-map builder), and how it is built in the
 plan (Plan of the tone-map builder). Both levels are signed off in release
-1.0 (run ``release_1_0``). The items that are still open are listed at the
+1.0.1 (run ``release_1_0_1``), whose layout is that of release 1.0. The items that are still open are listed at the
 end of this page.
 
 Figures on this page name the run record in ``runs/`` that measured them.
@@ -91,7 +91,7 @@ period in ``func`` and 1.2 ns in ``shift``, hold uncertainty 50 ps. Port
 budgets count from the mean clock arrival over all registers of the clock,
 and sign-off holds the port registers within 0.5 ns of that mean. Your clock
 tree must therefore allow for the block's own insertion delay, which its
-netlist and parasitics give. In release 1.0 the mean ``clk`` arrival was
+netlist and parasitics give. In release 1.0.1 the mean ``clk`` arrival was
 3.724 ns at the slow corner, 2.321 ns at typical and 1.550 ns at fast, and the
 hand-off SDC of each corner states it (see Hand-off views).
 
@@ -288,7 +288,7 @@ Level        Clock    Corner  Mean latency Reference pin                        
 ``tmb_top``  ``hclk`` fast    0.3187 ns    ``u_ahb_slave.ahb_hrdata[19]$_DFFE_PN0P_/CLK``              0.3187 ns
 ============ ======== ======= ============ =========================================================== ===========
 
-The latencies are those of the release 1.0 layouts. ``make handoff`` measures
+The latencies are those of the release 1.0.1 layouts. ``make handoff`` measures
 them again on the layouts that it is given, writes them into a comment above
 the budgets of each file, and stops if a pin differs from the one in
 sign-off's own constraints of that level, mode and corner. In one session
@@ -308,9 +308,9 @@ line, a procedure and a variable added. It also counts the four partitions and
 20 memories in the merged top GDS (``scripts/handoff_gds.py``), and the count
 must fail on a copy with one partition removed.
 
-The table gives the slacks of the release 1.0 sign-off (run ``release_1_0``).
-Timed from the views and the hand-off SDC of those layouts, every slack was the
-same to 0.1 ps.
+The table gives the slacks of the release 1.0.1 sign-off (run
+``release_1_0_1``). Timed from the views and the hand-off SDC of those layouts,
+every slack was the same to 0.1 ps.
 
 ============ ======= ============== ============= =============== ==============
 Level        Corner  ``func`` setup ``func`` hold ``shift`` setup ``shift`` hold
@@ -440,9 +440,9 @@ worst path there is the error-power sum.
 Open items
 ----------
 
-Both levels gave SIGNOFF PASS in release 1.0, in ``make signoff`` from a
+Both levels gave SIGNOFF PASS in release 1.0.1, in ``make signoff`` from a
 clean checkout and again with ``signoff run --release`` (run
-``release_1_0``). No pending row is open. What stays open:
+``release_1_0_1``). No pending row is open. What stays open:
 
 =================================== ============================================ ======================
 Item                                State                                        Run

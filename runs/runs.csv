@@ -50,3 +50,6 @@ release_1_0,tmb_top,sign-off,0.390,0.000,0.045,,0,367594,make signoff at 415d967
 release_1_0,tmb_top,idle power,,,,,,,check-idle-power in the release run: 12.0% in IDLE and 12.4% in SOUND against 15% (typical corner; estimate); make signoff ended signoff: PASS
 mutants_3,tmb_top,bench checks,,,,,,,release 1.0 survivors traced: 1 and 4 equivalent (proved on the sky130 mapping); 25 94 107 equivalent at the ports (reasoned); bound checks in scripts/run_bench.sh catch 8 22 25; sign-off scores unchanged (top 26/30 and 18/20; partition 29/30)
 ci_install_1,all,ci,,,,,,,.ci/run at 0ac45f4 with HOME empty and the time package removed: installed time and passed (7 stages) in 1798 s beside other runs
+release_1_0_1,tmb_part,sign-off,0.434,0.000,0.077,,0,298792,make signoff at d19c559 (release 1.0.1) in a clone next to the project; SIGNOFF PASS 29 checks with lock compared; signoff run --release SIGNOFF PASS 30 checks; every figure equal to release_1_0
+release_1_0_1,tmb_top,sign-off,0.390,0.000,0.045,,0,367594,make signoff at d19c559 (release 1.0.1); SIGNOFF PASS 30 checks with lock compared; signoff run --release SIGNOFF PASS 31 checks; every figure equal to release_1_0; hand-off SDC plain and timed equal to sign-off
+release_1_0_1,tmb_top,idle power,,,,,,,check-idle-power in the release run: 12.0% in IDLE and 12.4% in SOUND against 15% (typical corner; estimate); make signoff ended signoff: PASS after 12154 s
