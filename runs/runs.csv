@@ -53,3 +53,4 @@ ci_install_1,all,ci,,,,,,,.ci/run at 0ac45f4 with HOME empty and the time packag
 release_1_0_1,tmb_part,sign-off,0.434,0.000,0.077,,0,298792,make signoff at d19c559 (release 1.0.1) in a clone next to the project; SIGNOFF PASS 29 checks with lock compared; signoff run --release SIGNOFF PASS 30 checks; every figure equal to release_1_0
 release_1_0_1,tmb_top,sign-off,0.390,0.000,0.045,,0,367594,make signoff at d19c559 (release 1.0.1); SIGNOFF PASS 30 checks with lock compared; signoff run --release SIGNOFF PASS 31 checks; every figure equal to release_1_0; hand-off SDC plain and timed equal to sign-off
 release_1_0_1,tmb_top,idle power,,,,,,,check-idle-power in the release run: 12.0% in IDLE and 12.4% in SOUND against 15% (typical corner; estimate); make signoff ended signoff: PASS after 12154 s
+ci_release_1_0_1,all,ci,,,,,,,.ci/run at d19c559 with HOME empty: 7 stages passed in 3774 s at nice 19 beside the release build

@@ -54,7 +54,7 @@ Closed:
 - The hold margins were derived from the measured gap between global routing and extraction (`runs/hold_margins_1.rst`) and kept.
 - Every survivor of the release 1.0 mutant check was traced to the ports (`runs/mutants_3.rst`). Mutants 1 and 4 are equivalent by sign-off's own proof on the sky130 mapping, and 25, 94 and 107 by written reasons. Checks bound inside the design, which `scripts/run_bench.sh` compiles, catch 8 (the partition's root gate never closing), 22 (a read beside each write in the loading memory) and 25, each shown failing on its planted mutant. The sign-off testbench now also resets the core in every phase after SOUND and checks `ahb_hreadyout` between transfers.
 - The hand-off SDC is plain SDC, one file for each level, mode and corner, with every port budget against the register clock pin that sign-off selects and the mean clock latencies given. `make check-handoff` times both levels from the hand-off files alone and fails on an SDC with a `source` line, a procedure or a variable.
-- `.ci/run` installs the Debian packages of any missing tool it uses (`make`, `bc`, `git`, `coreutils`, `time`, `verilator`) and pip, and names the tools that no registry provides. With `HOME` set to an empty folder and the `time` package removed beforehand, it installed `time` and passed in 30 minutes beside other runs (commit `0ac45f4`, run `ci_install_1`). At the release commit, again with an empty `HOME`, it passed in 63 minutes at low priority beside the release build.
+- `.ci/run` installs the Debian packages of any missing tool it uses (`make`, `bc`, `git`, `coreutils`, `time`, `verilator`) and pip, and names the tools that no registry provides. With `HOME` set to an empty folder and the `time` package removed beforehand, it installed `time` and passed in 30 minutes beside other runs (commit `0ac45f4`, run `ci_install_1`). At the release commit, again with an empty `HOME`, it passed in 63 minutes at low priority beside the release build (run `ci_release_1_0_1`).
 - CI runs its independent stages side by side.
 
 Open:
