@@ -42,7 +42,8 @@ source $sdc
 unset_timing_derate
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-  read_spef $spef
+  source [file dirname [file dirname [info script]]]/flow/corner_rc.tcl
+  read_corner_spef $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

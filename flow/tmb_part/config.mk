@@ -2,6 +2,7 @@
 
 export PART_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT := $(abspath $(PART_FLOW)/../..)
+export FLOW_ROOT := $(PROJECT_ROOT)/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BANK := RM_IHPSG13_2P_512x32_c2_bm_bist
 LOADING := RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -117,4 +118,7 @@ export PART_ECO_HOLD_MARGIN = 0.12
 # this stage had left unsplit below 0.53 ns, at least 15% above its figure, so inputs over
 # 0.48 ns are split.
 export PART_ECO_MACRO_SLEW = 0.48
+# Setup is repaired below this slack, on sign-off's slow-corner capacitance (flow/corner_rc.tcl);
+# the reroute after the repair moved the top's worst enable path by 0.06 ns (run tree_revision_1).
+export PART_ECO_SETUP_MARGIN = 0.1
 export PART_FILL_CELLS = $(FILL_CELLS)

@@ -1,7 +1,8 @@
 # Hold repair on the extracted layout
 #
 # Both levels run this stage. The partition names its settings PART_*; the top sets ECO_SDC,
-# ECO_HOLD_MARGIN, ECO_FILL_CELLS and ECO_SETUP_FREE (ports whose paths are timed for hold only).
+# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_FILL_CELLS and ECO_SETUP_FREE (ports whose paths are
+# timed for hold only). FLOW_ROOT is the project's flow folder.
 proc eco_setting {name part_name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $::env($part_name)}]
 }
@@ -14,11 +15,13 @@ source [eco_setting ECO_SDC PART_SDC]
 if {[info exists ::env(ECO_SETUP_FREE)]} {
   set_false_path -setup -from [get_ports $::env(ECO_SETUP_FREE)]
 }
+# Each corner reads the extraction with sign-off's capacitance for it (flow/corner_rc.tcl).
+source $::env(FLOW_ROOT)/corner_rc.tcl
 set spef $::env(OBJECTS_DIR)/6_eco.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef
 report_worst_slack -min
 report_worst_slack -max
 
@@ -85,6 +88,13 @@ foreach name $failing {
     -buffer_name eco_slew_$split -net_name eco_slew_net_$split
   incr split
 }
+
+# Repair setup below the stage's margin
+# Timed with sign-off's slow-corner capacitance, the stage now sees the paths that sign-off
+# fails; the margin covers the reroute that follows. Setup comes first, so that hold repair
+# keeps what it gains.
+repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN PART_ECO_SETUP_MARGIN] -verbose
+report_worst_slack -max
 
 # Insert hold buffers
 repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN PART_ECO_HOLD_MARGIN] -match_cell_footprint -verbose

@@ -8,7 +8,8 @@ if {[string index $stage 0] >= 4} {
 }
 source $::env(PART_SDC)
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  source $::env(FLOW_ROOT)/corner_rc.tcl
+  read_corner_spef $::env(RESULTS_DIR)/$stage.spef
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

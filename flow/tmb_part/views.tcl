@@ -11,7 +11,8 @@ puts "views: $corner"
 set ::clock_tree_built 1
 set ::PART_VIEWS 1
 source $::env(PART_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(FLOW_ROOT)/corner_rc.tcl
+read_corner_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 
 # Write the Liberty view

@@ -7,6 +7,7 @@ export PLATFORM = ihp-sg13g2
 export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
 export PROJECT_ROOT := $(TOP_ROOT)
+export FLOW_ROOT := $(TOP_ROOT)/flow
 TOP_BUILD ?= $(TOP_ROOT)/build/top
 TOP_VIEWS ?= $(TOP_BUILD)/views
 PART_GDS ?= $(TOP_ROOT)/build/part/results/ihp-sg13g2/tmb_part/base/6_final.gds
@@ -103,6 +104,10 @@ export POST_DENSITY_FILL_TCL = $(TOP_ROOT)/flow/tmb_part/eco_hold.tcl
 export ECO_SDC = $(TOP_SDC)
 export ECO_SETUP_FREE = scan_en test_mode
 export ECO_HOLD_MARGIN = 0.12
+# Sign-off failed one clock-gate enable by 0.077 ns (run tree_revision_1) that this stage had
+# read at +0.21 ns with nominal capacitance. It now times with sign-off's capacitance by corner
+# and repairs setup below this margin; the reroute moved that path by 0.06 ns.
+export ECO_SETUP_MARGIN = 0.1
 export ECO_FILL_CELLS = $(FILL_CELLS)
 
 # Final GDS with the partition

@@ -38,7 +38,8 @@ set stage [file rootname [file tail $::env(PART_ODB)]]
 set spef [file rootname $::env(PART_ODB)].spef
 source $platform/setRC.tcl
 if {[file exists $spef]} {
-  read_spef $spef
+  source [file dirname [file dirname [info script]]]/corner_rc.tcl
+  read_corner_spef $spef $::env(CORNER)
 } elseif {[regexp {^[3-6]_} $stage]} {
   estimate_parasitics -placement
 }

@@ -16,7 +16,8 @@ set stage [file rootname [file tail $::env(TOP_ODB)]]
 # and the placement before those
 set spef [file rootname $::env(TOP_ODB)].spef
 if {[file exists $spef]} {
-  read_spef $spef
+  source [file dirname [file dirname [info script]]]/corner_rc.tcl
+  read_corner_spef $spef $corner
 } elseif {[regexp {^5_|^6_} $stage]} {
   estimate_parasitics -global_routing
 } else {
