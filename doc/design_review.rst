@@ -386,6 +386,23 @@ layout of run ``tree_revision_1``.
        partition's ECO stage: hold repaired on the routed layout's own
        extraction with a 0.12 ns margin, then every signal net routed again.
      - ``make hold-gap`` on ``tree_revision_1`` (``runs/hold_margins_2.rst``).
+   * - CT-6
+     - The flow timed its own extraction at nominal wire capacitance at every
+       corner, while sign-off reads the same extraction with 1.12 times the
+       capacitance at the slow corner and 0.88 times at the fast one. The
+       ECO stage read the top's worst setup at +0.21 ns; sign-off failed a
+       clock-gate enable by 0.077 ns. The partition's ECO stage left a bank
+       input at 0.53 ns that sign-off read at 0.609 ns, and hold looked better
+       than sign-off's at the fast corner.
+     - Major
+     - Every reader of the flow's extraction (ECO stage, partition views,
+       stage and clock reports) takes it with sign-off's capacitance for its
+       corner (``flow/corner_rc.tcl``); the ECO stage repairs setup below
+       0.1 ns before hold.
+     - The enable path on ``tree_revision_1``'s routed top: +0.240 ns on the
+       flow's SPEF, -0.077 ns on sign-off's, whose body is the same. The
+       rerun ECO stage (trial ``eco1``) then read -0.03 ns and repaired to
+       +0.10 ns; sign-off of ``release_1_1``.
 
 Mutant survivors
 ----------------

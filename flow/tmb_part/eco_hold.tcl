@@ -1,8 +1,8 @@
 # Hold repair on the extracted layout
 #
 # Both levels run this stage. The partition names its settings PART_*; the top sets ECO_SDC,
-# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_FILL_CELLS and ECO_SETUP_FREE (ports whose paths are
-# timed for hold only). FLOW_ROOT is the project's flow folder.
+# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_FILL_CELLS, ECO_EDIT_TCL (a script of edits) and
+# ECO_SETUP_FREE (ports whose paths are timed for hold only). FLOW_ROOT is the project's flow folder.
 proc eco_setting {name part_name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $::env($part_name)}]
 }
@@ -35,6 +35,11 @@ foreach inst [$block getInsts] {
 
 # Start the incremental route
 global_route -start_incremental
+
+# Edits of the level's own, inside the incremental route (the top removes repair's buffer chains)
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+  source $::env(ECO_EDIT_TCL)
+}
 
 # Split nets that miss slew on the extracted wires
 # A buffer goes halfway between the driver and the failing load, and takes the loads near that

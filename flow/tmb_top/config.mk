@@ -106,8 +106,11 @@ export ECO_SETUP_FREE = scan_en test_mode
 export ECO_HOLD_MARGIN = 0.12
 # Sign-off failed one clock-gate enable by 0.077 ns (run tree_revision_1) that this stage had
 # read at +0.21 ns with nominal capacitance. It now times with sign-off's capacitance by corner
-# and repairs setup below this margin; the reroute moved that path by 0.06 ns.
-export ECO_SETUP_MARGIN = 0.1
+# and repairs setup below this margin. At 0.1 ns (trial eco1) the stage left +0.10 ns and sign-off
+# read -0.062 ns after the reroute, so the margin covers that 0.16 ns and the unrouted nets of
+# the removed buffer chains.
+export ECO_SETUP_MARGIN = 0.3
+export ECO_EDIT_TCL = $(TOP_FLOW)/eco_chains.tcl
 export ECO_FILL_CELLS = $(FILL_CELLS)
 
 # Final GDS with the partition
