@@ -60,3 +60,4 @@ top_cts_5,tmb_top,clock tree,,,,,,,trials x1 to x3 on release 1.0.1's placement 
 tree_revision_1,tmb_part,sign-off,0.152,0.000,0.104,,0,294132,commit 6ac21aa built stage by stage in the project's build folder (not a release); SIGNOFF PASS 29 checks after the ECO stage was made again (first sign-off failed antenna and a bank input slew); utilization 52.5%; insertion slow mean 1.970 max 2.348 skew 0.736 ns; power 5.40 mW
 tree_revision_1,tmb_top,sign-off,-0.077,-0.077,0.096,,0,372683,commit 6ac21aa; SIGNOFF FAIL on slack alone (setup -0.077 ns at u_collector.u_gate enable from u_sequencer.state[0]); 29 checks passed; port skew 0.389 ns; clock-pin slew 111 ps; power 27.7 mW; IR 0.44 mV
 hold_margins_2,both,hold gap,,,,,,,make hold-gap on tree_revision_1: near-critical loss from global route to sign-off 0.140 ns at the top (0.117 in release 1.0.1 by the same method) and 0.132 ns in the partition; top hold at sign-off +0.096 ns after the ECO stage; into the partitions +0.306 ns with 0.4 ns uncertainty
+top_eco_1,tmb_top,ECO stage,0.346,0.000,0.106,,,,trials on tree_revision_1's routed top: the flow's SPEF read at nominal capacitance where sign-off reads 1.12x slow and 0.88x fast; eco1 (sign-off's capacitance; setup repair below 0.1 ns) -0.062 ns at sign-off; eco3 (11-buffer rebuffer chain removed; setup below 0.3 ns) +0.346 / +0.106 ns (sign-off timing checks only)
