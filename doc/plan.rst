@@ -388,7 +388,13 @@ uncertainty on placement parasitics, above the 0.372 ns that extraction took
 away there in ``runs/hold_margins_1.rst``. Both levels repair hold once more
 on the routed layout's own extraction and route again (the ECO stage), with a
 margin of 0.12 ns for the gap from that extraction to sign-off's, so that
-sign-off no longer rests on the global-route repair's overshoot.
+sign-off no longer rests on the global-route repair's overshoot. The ECO stage,
+the partition's views and the flow's reports read the extraction with the
+sign-off corners' wire capacitance (1.12 times nominal at the slow corner,
+0.88 times at the fast one); read at nominal capacitance, the flow had seen
+setup too well at the slow corner and hold too well at the fast one. The ECO
+stage also repairs setup, below 0.1 ns in the partition and 0.3 ns at the
+top, where the reroute after its edits cost up to 0.16 ns.
 
 Idle power
 ~~~~~~~~~~
