@@ -315,14 +315,14 @@ def main():
         environment = {"HANDOFF_NAME": level.design, "HANDOFF_ODB": str(layout(level)), "HANDOFF_OUT": str(out)}
         sessions.append(("handoff_level.tcl", logs / f"level_{level.design}.log", environment))
 
-    # Make the Liberty from the flow's own extraction, as the views that the top was built and
-    # signed off with. Sign-off's parasitics scale the capacitance by corner, and a view made from
-    # them gives the top 26 ps more fast-corner hold slack at the partition pins than sign-off saw.
+    # Make the Liberty from the flow's own extraction, read with sign-off's capacitance for the
+    # corner, as the views that the top was built and signed off with. A fast view read at nominal
+    # capacitance gave the top 9.9 ps less hold slack than sign-off saw (release_1_1, first pass).
     part_odb = part.locate(part.files["odb"])
     part_sdc = part.locate(part.modes["func"][0])
     for role, corner in CORNERS.items():
         environment = {"HANDOFF_ODB": str(part_odb), "HANDOFF_OUT": str(out), "HANDOFF_CORNER": corner,
-                       "HANDOFF_VIEW": f"{part.design}_{role}", "HANDOFF_SDC": str(part_sdc),
+                       "HANDOFF_VIEW": f"{part.design}_{role}", "HANDOFF_ROLE": role, "HANDOFF_SDC": str(part_sdc),
                        "HANDOFF_SPEF": str(flow_spef(part))}
         sessions.append(("handoff_liberty.tcl", logs / f"liberty_{role}.log", environment))
 
@@ -357,7 +357,7 @@ def main():
         manifest.append((f"{level.design}_physical.v", origin, "write_verilog with every cell"))
     for role, corner in CORNERS.items():
         manifest.append((f"{part.design}_{role}.lib", show(part_odb),
-                         f"write_timing_model at {corner} with {flow_spef(part).name} and {show(part_sdc)}"))
+                         f"write_timing_model at {corner} with {flow_spef(part).name} at sign-off's capacitance and {show(part_sdc)}"))
 
     # Compare the partition views with those that the top's sign-off read
     macro = top.macros.get(part.design, {})

@@ -26,7 +26,9 @@ unset -nocomplain ::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 set ::PART_VIEWS 1
 source $::env(HANDOFF_SDC)
-read_spef $::env(HANDOFF_SPEF)
+# The flow's extraction, with sign-off's capacitance for this corner, as the flow's own views read it
+source [file dirname [file dirname [info script]]]/flow/corner_rc.tcl
+read_corner_spef $::env(HANDOFF_SPEF) $::env(HANDOFF_ROLE)
 set_clock_latency -source 0 [all_clocks]
 
 # Write the view

@@ -110,7 +110,11 @@ export ECO_HOLD_MARGIN = 0.12
 # read -0.062 ns after the reroute, so the margin covers that 0.16 ns and the unrouted nets of
 # the removed buffer chains.
 export ECO_SETUP_MARGIN = 0.3
-export ECO_EDIT_TCL = $(TOP_FLOW)/eco_chains.tcl
+export ECO_EDIT_TCL = $(TOP_FLOW)/eco_edits.tcl
+# Sign-off's clock-pin slew limit is 150 ps at the typical corner; the stage reads the slow corner,
+# about 1.6 times the typical slew on the top's leaves (release_1_1, first pass), so leaves whose
+# flip-flops see more than 0.19 ns (about 120 ps typical) get the next drive up.
+export ECO_LEAF_SLEW = 0.19
 export ECO_FILL_CELLS = $(FILL_CELLS)
 
 # Final GDS with the partition
