@@ -403,6 +403,18 @@ layout of run ``tree_revision_1``.
        flow's SPEF, -0.077 ns on sign-off's, whose body is the same. The
        rerun ECO stage (trial ``eco1``) then read -0.03 ns and repaired to
        +0.10 ns; sign-off of ``release_1_1``.
+   * - CT-7
+     - Leaves are sized on placement parasitics (``TOP_LEAF_SLEW``, CT-4).
+       After routing, a ``buf_4`` leaf of the north strip gave the slot
+       timer's four registers 169 ps of clock slew at the typical corner,
+       against sign-off's 150 ps (first pass of ``release_1_1``).
+     - Moderate
+     - The top's ECO stage swaps every buffer that drives a flip-flop clock
+       pin above 0.19 ns at the slow corner on its extraction for the next
+       drive up (``flow/tmb_top/eco_clock_leaves.tcl``); the slow corner reads
+       about 1.6 times the typical slew there.
+     - Sign-off's ``clocks`` check in the second pass of ``release_1_1``
+       (129 ps worst).
 
 Mutant survivors
 ----------------

@@ -9,8 +9,8 @@ south edge, and the tone-map stream and the AHB-Lite slave leave on the north
 edge. What the block does at its ports and registers is specified in the
 interface page (Interface of the tone-map builder), and how it is built in the
 plan (Plan of the tone-map builder). Both levels are signed off in release
-1.0.1 (run ``release_1_0_1``), whose layout is that of release 1.0. The items that are still open are listed at the
-end of this page.
+1.1 (run ``release_1_1``), which revised the clock trees of release 1.0.1.
+The items that are still open are listed at the end of this page.
 
 Figures on this page name the run record in ``runs/`` that measured them.
 
@@ -91,8 +91,8 @@ period in ``func`` and 1.2 ns in ``shift``, hold uncertainty 50 ps. Port
 budgets count from the mean clock arrival over all registers of the clock,
 and sign-off holds the port registers within 0.5 ns of that mean. Your clock
 tree must therefore allow for the block's own insertion delay, which its
-netlist and parasitics give. In release 1.0.1 the mean ``clk`` arrival was
-3.724 ns at the slow corner, 2.321 ns at typical and 1.550 ns at fast, and the
+netlist and parasitics give. In release 1.1 the mean ``clk`` arrival was
+3.594 ns at the slow corner, 2.221 ns at typical and 1.460 ns at fast, and the
 hand-off SDC of each corner states it (see Hand-off views).
 
 The trees of both levels are built from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
@@ -274,28 +274,29 @@ pins. The clocks are propagated, so the files describe the routed layout and
 not an ideal clock. Time them with on-chip variation analysis and with the
 recovery, removal and gated-clock checks enabled, as sign-off does.
 
-============ ======== ======= ============ =========================================================== ===========
-Level        Clock    Corner  Mean latency Reference pin                                               Pin latency
-============ ======== ======= ============ =========================================================== ===========
-``tmb_part`` ``clk``  slow    2.7353 ns    ``u_transpose.buffer[240]$_DFFE_PP_/CLK``                   2.7353 ns
-``tmb_part`` ``clk``  typical 1.6691 ns    ``u_loader.g_lane[2].u_bit_loading.count_q[3]$_DFF_P_/CLK`` 1.6691 ns
-``tmb_part`` ``clk``  fast    1.0603 ns    ``u_sample_pipe.slot_q[10]$_DFF_PN0_/CLK``                  1.0603 ns
-``tmb_top``  ``clk``  slow    3.7239 ns    ``u_collector.g_lane[2].u_lane.entry[76]$_DFFE_PP_/CLK``    3.7239 ns
-``tmb_top``  ``clk``  typical 2.3206 ns    ``_12195_/CLK``                                             2.3206 ns
-``tmb_top``  ``clk``  fast    1.5497 ns    ``u_collector.g_lane[1].u_lane.entry[55]$_DFFE_PP_/CLK``    1.5497 ns
-``tmb_top``  ``hclk`` slow    0.7621 ns    ``u_ahb_slave.ahb_hrdata[29]$_DFFE_PN0P_/CLK``              0.7652 ns
-``tmb_top``  ``hclk`` typical 0.4774 ns    ``u_ahb_slave.ahb_hrdata[29]$_DFFE_PN0P_/CLK``              0.4791 ns
-``tmb_top``  ``hclk`` fast    0.3187 ns    ``u_ahb_slave.ahb_hrdata[19]$_DFFE_PN0P_/CLK``              0.3187 ns
-============ ======== ======= ============ =========================================================== ===========
+============ ======== ======= ============ ============================================================= ===========
+Level        Clock    Corner  Mean latency Reference pin                                                 Pin latency
+============ ======== ======= ============ ============================================================= ===========
+``tmb_part`` ``clk``  slow    2.0316 ns    ``u_loader.g_lane[5].u_bit_loading.level[0]$_DFF_P_/CLK``     2.0313 ns
+``tmb_part`` ``clk``  typical 1.2872 ns    ``u_distance.by_slot[61]$_DFFE_PP_/CLK``                      1.2872 ns
+``tmb_part`` ``clk``  fast    0.8633 ns    ``u_emitter.queue[44]$_DFFE_PP_/CLK``                         0.8634 ns
+``tmb_top``  ``clk``  slow    3.5935 ns    ``u_collector.g_lane[0].u_lane.count[0]$_DFF_PN0_/CLK``       3.5938 ns
+``tmb_top``  ``clk``  typical 2.2212 ns    ``u_collector.g_lane[0].u_lane.tmo_ready$_DFF_PN1_/CLK``      2.2214 ns
+``tmb_top``  ``clk``  fast    1.4600 ns    ``u_collector.g_lane[2].u_lane.beat_data[76]$_DFFE_PP_/CLK``  1.4599 ns
+``tmb_top``  ``hclk`` slow    0.7970 ns    ``u_ahb_slave.u_irq_sync.stage1$_DFF_PN0_/CLK``               0.7940 ns
+``tmb_top``  ``hclk`` typical 0.4952 ns    ``u_ahb_slave.u_irq_sync.stage1$_DFF_PN0_/CLK``               0.4927 ns
+``tmb_top``  ``hclk`` fast    0.3283 ns    ``u_ahb_slave.u_irq_sync.stage1$_DFF_PN0_/CLK``               0.3283 ns
+============ ======== ======= ============ ============================================================= ===========
 
-The latencies are those of the release 1.0.1 layouts. ``make handoff`` measures
+The latencies are those of the release 1.1 layouts (run ``release_1_1``). ``make handoff`` measures
 them again on the layouts that it is given, writes them into a comment above
 the budgets of each file, and stops if a pin differs from the one in
-sign-off's own constraints of that level, mode and corner. In one session
-with all three corners, no single register stays within 1 ps of the mean at
-every corner. The best one in ``tmb_top`` is still 7.3 ps early on ``clk`` at
-the fast corner, so a file that served all corners would move the budgets by
-that much.
+sign-off's own constraints of that level, mode and corner. On the release
+1.0.1 layouts, in one session with all three corners, no single register
+stayed within 1 ps of the mean at every corner; the best one in ``tmb_top``
+was 7.3 ps early on ``clk`` at the fast corner, so a file that served all
+corners would have moved the budgets by that much. This was not measured
+again on the release 1.1 layouts, whose reference pins differ by corner too.
 
 Checks
 ~~~~~~
@@ -308,19 +309,21 @@ line, a procedure and a variable added. It also counts the four partitions and
 20 memories in the merged top GDS (``scripts/handoff_gds.py``), and the count
 must fail on a copy with one partition removed.
 
-The table gives the slacks of the release 1.0.1 sign-off (run
-``release_1_0_1``). Timed from the views and the hand-off SDC of those layouts,
-every slack was the same to 0.1 ps.
+The table gives the slacks of the release 1.1 sign-off (run
+``release_1_1``). Timed from the views and the hand-off SDC of those layouts,
+every slack was the same to 0.1 ps. The partition's hand-off Liberty is made
+from the flow's extraction with sign-off's capacitance for its corner, as the
+views that the top was built and signed off with.
 
 ============ ======= ============== ============= =============== ==============
 Level        Corner  ``func`` setup ``func`` hold ``shift`` setup ``shift`` hold
 ============ ======= ============== ============= =============== ==============
-``tmb_part`` slow    0.4337 ns      0.3381 ns     26.2777 ns      0.3382 ns
-``tmb_part`` typical 1.6325 ns      0.1875 ns     28.0473 ns      0.1874 ns
-``tmb_part`` fast    2.2602 ns      0.0770 ns     29.0689 ns      0.0770 ns
-``tmb_top``  slow    0.3903 ns      0.0652 ns     27.1377 ns      0.0653 ns
-``tmb_top``  typical 1.9199 ns      0.0579 ns     28.5859 ns      0.0579 ns
-``tmb_top``  fast    2.7338 ns      0.0446 ns     29.3998 ns      0.0447 ns
+``tmb_part`` slow    0.3333 ns      0.3871 ns     26.2634 ns      0.3871 ns
+``tmb_part`` typical 1.4692 ns      0.2167 ns     28.0425 ns      0.2166 ns
+``tmb_part`` fast    2.0975 ns      0.1189 ns     29.0649 ns      0.1189 ns
+``tmb_top``  slow    0.5063 ns      0.2503 ns     26.7001 ns      0.2503 ns
+``tmb_top``  typical 2.0542 ns      0.1680 ns     28.3179 ns      0.1680 ns
+``tmb_top``  fast    2.7744 ns      0.1118 ns     29.1970 ns      0.1118 ns
 ============ ======= ============== ============= =============== ==============
 
 The sky130 reference is synthesized only. Its hand-off is the synthesized
@@ -440,34 +443,37 @@ worst path there is the error-power sum.
 Open items
 ----------
 
-Both levels gave SIGNOFF PASS in release 1.0.1, in ``make signoff`` from a
-clean checkout and again with ``signoff run --release`` (run
-``release_1_0_1``). No pending row is open. What stays open:
+Both levels gave SIGNOFF PASS in release 1.1 and again with ``signoff run
+--release`` (run ``release_1_1``). Its ``make signoff`` failed the top's
+clock-pin slew and the hand-off check in a first pass; both were fixed and
+the top's ECO stage onwards was made again in the same clone (the record
+says how). No pending row is open. What stays open:
 
 =================================== ============================================ ======================
 Item                                State                                        Run
 =================================== ============================================ ======================
 sky130 reference                    Synthesized only, so its sign-off is         ``sky130_synth_2``
                                     PARTIAL (function checks pass)
-Partition insertion delay           About 3.1 ns at the slow corner, not the     ``make_signoff_3``
-                                    planned 1.5 ns
-Top hold margins                    Below the worst measured loss to             ``hold_margins_1``
-                                    extraction; sign-off passes
+Partition insertion delay           2.03 ns mean, 2.38 ns max at the slow        ``release_1_1``
+                                    corner, not the planned 1.5 ns
 Mutants 1, 4, 22, 25, 94, 107 (top) Survive sign-off's mutant check, whose       ``mutants_3``
 and 8 (partition)                   testbench cannot look inside. None changes
                                     a port. The bench script's bound checks
                                     catch 8, 22 and 25.
 =================================== ============================================ ======================
 
-The port-register clock cell found no register early by more than 0.3 ns on
-the release tree, and the widest port register was 0.429 ns from the mean at
-sign-off. The flow's own hold repair covers the partition outputs.
+The widest port register was 0.321 ns from the mean at sign-off (limit
+0.5 ns), and the ECO stage's hold repair covers the partition outputs: the
+near-critical endpoints lost at most 0.045 ns at the top and 0.105 ns in the
+partition from that stage's extraction to sign-off's, against its 0.12 ns
+margin.
 
-Idle power passed at 12.0% of full load in IDLE and 12.4% in SOUND without
-traffic, against 15% (run ``make_signoff_3``, typical corner, estimate).
+Idle power passed at 6.9% of full load in IDLE and 7.3% in SOUND without
+traffic, against 15% (run ``release_1_1``, typical corner, estimate; 12.0%
+and 12.4% in release 1.0.1).
 That check reads sign-off's netlists and typical extraction, and
-``make signoff`` now starts it only after both levels' sign-offs. Gate
-simulation from random starts, the partition's utilization (53.4%), the
-``hclk`` clock-pin slew and the scan port buffers also passed in
-``make_signoff_3`` and in the release run. The partition's ``test_mode`` port is not read inside it
+``make signoff`` starts it only after both levels' sign-offs. Gate
+simulation from random starts, the partition's utilization (52.7%), the
+``hclk`` clock-pin slew and the scan port buffers also passed in the release
+run. The partition's ``test_mode`` port is not read inside it
 and is declared only to match the top, which sign-off allows.

@@ -355,7 +355,10 @@ trees are therefore built as follows (``runs/part_cts_3.rst``,
   branch's arrival within 0.05 ns at the slow corner. No dummy loads are used.
 * A leaf that drives flip-flops only is an ``sg13g2_buf_4`` unless one of its
   clock pins would then see more than 0.16 ns at the slow corner (sign-off
-  allows 150 ps at the typical corner).
+  allows 150 ps at the typical corner). Since that estimate rests on placement
+  parasitics, the top's ECO stage gives the next drive up to any leaf whose
+  flip-flops see more than 0.19 ns at the slow corner on the routed layout's
+  extraction, and removes chains of three or more setup-repair buffers.
 * The top's trunk to the partition clock pins is balanced against the top's
   own port registers by delay cells ahead of the trunk root, not by more
   ``buf_16``.

@@ -61,3 +61,6 @@ tree_revision_1,tmb_part,sign-off,0.152,0.000,0.104,,0,294132,commit 6ac21aa bui
 tree_revision_1,tmb_top,sign-off,-0.077,-0.077,0.096,,0,372683,commit 6ac21aa; SIGNOFF FAIL on slack alone (setup -0.077 ns at u_collector.u_gate enable from u_sequencer.state[0]); 29 checks passed; port skew 0.389 ns; clock-pin slew 111 ps; power 27.7 mW; IR 0.44 mV
 hold_margins_2,both,hold gap,,,,,,,make hold-gap on tree_revision_1: near-critical loss from global route to sign-off 0.140 ns at the top (0.117 in release 1.0.1 by the same method) and 0.132 ns in the partition; top hold at sign-off +0.096 ns after the ECO stage; into the partitions +0.306 ns with 0.4 ns uncertainty
 top_eco_1,tmb_top,ECO stage,0.346,0.000,0.106,,,,trials on tree_revision_1's routed top: the flow's SPEF read at nominal capacitance where sign-off reads 1.12x slow and 0.88x fast; eco1 (sign-off's capacitance; setup repair below 0.1 ns) -0.062 ns at sign-off; eco3 (11-buffer rebuffer chain removed; setup below 0.3 ns) +0.346 / +0.106 ns (sign-off timing checks only)
+release_1_1,tmb_part,sign-off,0.333,0.000,0.119,,0,295254,commit 9579649 (partition stages from the first pass at 310e13c/64f971d with the same inputs); make signoff in a clone next to the project; SIGNOFF PASS 29 checks; --release PASS 30; utilization 52.7%; insertion slow mean 2.032 max 2.375 skew 0.592 ns; power 5.43 mW; IR 0.44 mV
+release_1_1,tmb_top,sign-off,0.506,0.000,0.112,,0,368635,commit 9579649; first pass failed clocks (169 ps clock-pin slew) and check-handoff; ECO stage onwards made again in the same clone; SIGNOFF PASS 30 checks; port skew 0.321 ns; clock-pin slew 129 ps; power 27.9 mW; IR 0.86 mV; flat setup +0.506 hold +0.084
+hold_margins_3,both,hold gap,,,,,,,recorded in release_1_1.rst (Hold margins); make hold-gap on release_1_1: ECO stage's extraction to sign-off near-critical loss 0.105 ns (partition) and 0.045 ns (top) against the 0.12 ns margin; global route to sign-off 0.148 and 0.144 ns

@@ -1,30 +1,30 @@
 name,figure,value
 tmb_part,bench_symbol_cycles,256
 tmb_part,bench_tonemap_cycles,1092
-tmb_part,cell_area_um2,298792
+tmb_part,cell_area_um2,295254
 tmb_part,core_area_um2,1.23946e+06
 tmb_part,die_area_um2,1.3243e+06
 tmb_part,excepted_endpoints,0
 tmb_part,exceptions,4
-tmb_part,hold_slack_ns,0.076957
+tmb_part,hold_slack_ns,0.118907
 tmb_part,period_ns,8.695
-tmb_part,power_mw,6.39596
-tmb_part,setup_slack_ns,0.433737
+tmb_part,power_mw,5.42533
+tmb_part,setup_slack_ns,0.333329
 tmb_part,synth_cells,14032
 tmb_part,timed_endpoints,10538
-tmb_part,wire_length_um,998247
+tmb_part,wire_length_um,996096
 tmb_top,bench_symbol_cycles,256
 tmb_top,bench_tonemap_cycles,1092
-tmb_top,cell_area_um2,367594
+tmb_top,cell_area_um2,368635
 tmb_top,core_area_um2,6.80228e+06
 tmb_top,die_area_um2,7.00899e+06
-tmb_top,excepted_endpoints,5218
+tmb_top,excepted_endpoints,5214
 tmb_top,exceptions,20
-tmb_top,hold_slack_ns,0.044649
+tmb_top,hold_slack_ns,0.111799
 tmb_top,max_delays_ns,48.695
 tmb_top,period_ns,8.695
-tmb_top,power_mw,33.1893
-tmb_top,setup_slack_ns,0.390259
+tmb_top,power_mw,27.8643
+tmb_top,setup_slack_ns,0.506256
 tmb_top,synth_cells,9677
-tmb_top,timed_endpoints,18028
-tmb_top,wire_length_um,1.39037e+06
+tmb_top,timed_endpoints,18026
+tmb_top,wire_length_um,1.4014e+06
