@@ -16,7 +16,7 @@ The picture shows the routed top level of release 1.1 (run `release_1_1`), made 
 
 To build a release: clone the project next to its own checkout (so that sign-off finds the locked limits beside it and compares `lock`), check out the release's commit, link `build` to an empty folder, and run `make signoff`; then `signoff run signoff/tmb_part.toml --release --out build/signoff_release/tmb_part` and `signoff run signoff/tmb_top.toml --release -D variant=base --out build/signoff_release/tmb_top`. For example, `git clone <project> tmb-1.1 && cd tmb-1.1 && git checkout 9579649 && ln -s /var/cache/tmb-1.1 build && make signoff`. Releases 1.0 and 1.0.1 build the same way from their commits; their records stay as they were written.
 
-Release 1.1's `make signoff` ran in one piece and failed two steps: the top's clock-pin slew (169 ps at four registers, limit 150 ps) and the hand-off check (the hand-off Liberty read the flow's extraction at nominal capacitance). Both were fixed in the ECO stage and the hand-off script, and in the same clone the top's ECO stage and every step after it were made again at the release commit; the partition's stages, whose inputs that fix does not touch, stand from the first pass (`runs/release_1_1.rst`, How it ran). Both levels then gave SIGNOFF PASS (29 and 30 checks) and SIGNOFF PASS with `--release` (30 and 31 checks), and every project check passed. Main after `9579649` changes only records and documents.
+Release 1.1's `make signoff`, from a clean clone, failed two steps in its first pass: the top's clock-pin slew (169 ps at four registers, limit 150 ps) and the hand-off check (the hand-off Liberty read the flow's extraction at nominal capacitance); its idle-power check was stopped by hand once the layout it read was superseded. Both were fixed in the ECO stage and the hand-off script, and in the same clone the top's ECO stage and every step after it were made again at the release commit; the partition's stages, whose inputs that fix does not touch, stand from the first pass (`runs/release_1_1.rst`, How it ran). Both levels then gave SIGNOFF PASS (29 and 30 checks) and SIGNOFF PASS with `--release` (30 and 31 checks), and every project check passed. Main after `9579649` changes only records and documents.
 
 ## Targets and results
 
