@@ -109,7 +109,7 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make part-clock`, `make top-clock` | Skew and insertion delay of a stage at each corner, with the clock path of the earliest, median and latest flip-flop |
 | `make part-clock-power`, `make top-clock-power` | Tree power of a stage with every gate open, typical corner, placement parasitics (an estimate for comparing trees) |
 | `make clock-power` | Clock power by part of the tree at both levels in IDLE, SOUND and at full load, from the idle-power check's sessions (estimate) |
-| `make hold-gap` | Hold lost from global route to sign-off's extraction at each level, endpoint by endpoint |
+| `make hold-gap` | Hold lost from global route, and from the ECO stage's extraction, to sign-off's extraction at each level, endpoint by endpoint |
 
 `build/` holds every generated file and is never committed.
 
