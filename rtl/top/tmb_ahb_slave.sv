@@ -3,7 +3,6 @@
 module tmb_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        rst_n,
   input  logic        core_released,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -45,12 +44,14 @@ module tmb_ahb_slave (
   logic [5:0] pending_addr;
   logic       pending_write;
 
-  // Core-out-of-reset state, cleared at once by rst_n
+  // Core-out-of-reset state
+  // The synchronizer has no reset, so the AHB side sees a core reset only on hclk and an
+  // hresetn alone leaves it showing the running core.
   tmb_sync #(
     .RESET_VALUE (1'b0)
   ) u_alive_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_released),
     .q     (core_alive)
   );

@@ -134,11 +134,9 @@ module tmb_regfile
   end
 
   // Response, held until the next request
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bridge_rdata <= '0;
-      bridge_error <= 1'b0;
-    end else if (access) begin
+  // It has no reset because the AHB side may be taking it when the core reset falls.
+  always_ff @(posedge clk) begin
+    if (access) begin
       bridge_rdata <= bridge_write ? 32'd0 : read_value;
       bridge_error <= rejected;
     end
@@ -161,11 +159,14 @@ module tmb_regfile
 
   // The interrupt crosses to hclk through a synchronizer, so it leaves a register: a gate
   // of several registers could glitch into the synchronizer's first stage.
+  // Mask it while a command is pending, because the command clears the status bits one
+  // cycle after irq_enable takes the same write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_pending <= 1'b0;
     end else begin
-      irq_pending <= irq_enable & (status_done | status_timeout | status_malformed);
+      irq_pending <= irq_enable & !start_cmd & !abort_cmd
+                   & (status_done | status_timeout | status_malformed);
     end
   end
 

@@ -19,6 +19,7 @@ module tmb_slot_timer
   logic        accepted;
   logic [23:0] phase;
   logic [2:0]  reached;
+  logic [2:0]  restarted;
 
   tmb_sync #(
     .RESET_VALUE (1'b0)
@@ -64,17 +65,22 @@ module tmb_slot_timer
     end
   end
 
-  // Count the boundaries passed
+  // Count the boundaries passed, and those at zero for a restarted count
   always_comb begin
     reached = '0;
+    restarted = '0;
     for (int s = 0; s < SLOTS - 1; s++) begin
       reached = reached + {2'b00, phase >= boundary[s]};
+      restarted = restarted + {2'b00, boundary[s] == 24'd0};
     end
   end
 
+  // Load the new half cycle's slot on the accepting edge, together with lock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
+    end else if (accepted) begin
+      slot <= restarted;
     end else begin
       slot <= reached;
     end

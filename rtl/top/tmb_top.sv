@@ -117,7 +117,6 @@ module tmb_top
   tmb_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .rst_n         (rst_n),
     .core_released (core_released),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
