@@ -95,8 +95,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports zc_in]
 set_false_path -hold -from [get_ports zc_in]
 # rst_n is asserted asynchronously and released through the clk reset
-# synchronizer. On hclk it only clears the synchronizer of the core's release,
-# whose input is still low when rst_n rises. Bound its assertion to one core
+# synchronizer, the only logic that it reaches. Bound its assertion to one core
 # period.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

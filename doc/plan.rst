@@ -109,8 +109,8 @@ Crossing                           Direction        Scheme
 Bridge request                     hclk to clk      Synchronizer
 Bridge address, data, direction    hclk to clk      Held until the core has finished, qualified by the request
 Bridge acknowledge                 clk to hclk      Synchronizer
-Read data                          clk to hclk      Held until the AHB side has taken it, qualified by the acknowledge
-Core-in-reset state                clk to hclk      Synchronizer
+Read data                          clk to hclk      Held with no reset until the core serves the next request, qualified by the acknowledge
+Core-in-reset state                clk to hclk      Synchronizer without a reset, the AHB side's only view of the core reset
 Interrupt state                    clk to hclk      Synchronizer into the ``ahb_irq`` register
 ================================== ================ =========================================================
 

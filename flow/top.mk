@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(TOP_VARIANT) TOP_BUILD=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
 	TOP_VIEWS=$(TOP_VIEWS) PART_GDS=$(PART_GDS) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff
+.PHONY: top-views top-synth top-fault-netlist top-floorplan top-place top-cts top-grt top-route top-final top-signoff
 .PHONY: top-clock top-clock-power top-checks top-image top-orfs-%
 
 # Timing of a stage, each mode and corner in a session of its own
@@ -59,6 +59,11 @@ $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_VIEWS)/tmb_part.lef $(TOP_FLOW)/floor
 top-synth: $(TOP_BUILD)/floorplan/floorplan.mk
 	$(TOP_ORFS) synth
 	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+
+# Linked synthesis netlist as the final database, for sign-off's planted faults in crossings
+top-fault-netlist: top-synth
+	NETLIST=$(TOP_RESULTS)/1_2_yosys.v ODB_OUT=$(TOP_RESULTS)/6_final.odb TOP_VIEWS=$(TOP_VIEWS) \
+	  openroad -exit -no_init -no_splash scripts/netlist_odb.tcl
 
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan

@@ -63,8 +63,9 @@ reason = "mains zero-crossing detector, asynchronous to both clocks"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage1", "u_reset_sync.u_sync.q"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its synchronizer"
+reason = "core reset, asserted asynchronously and released through its synchronizer on clk; no hclk register has it as a reset"
 
 # The register bridge between hclk and clk: a four-phase request and acknowledge, each through a
 # two-stage synchronizer, with the address, data and read data held while either is high
@@ -81,7 +82,7 @@ reason = "loaded only while request and acknowledge are both low, and read on cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.bridge_rdata", "u_regfile.bridge_error"]
-reason = "loaded on clk before the acknowledge rises and held until the request drops; taken on hclk only once the synchronized acknowledge is high"
+reason = "loaded on clk as the core serves a request, before the acknowledge rises, and held with no reset until it serves the next, which waits until the acknowledge has dropped on both sides; taken on hclk only once the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -91,7 +92,14 @@ reason = "interrupt level from a clk register into a two-stage synchronizer on h
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_sync.u_sync.q"]
-reason = "core-released level from the core reset synchronizer into a two-stage synchronizer on hclk, which rst_n clears at once"
+reason = "core-released level from the core reset synchronizer into a two-stage synchronizer on hclk that has no reset, so the AHB side sees a core reset only on hclk edges"
+
+# Planted faults
+# With the hclk synchronizer cleared by rst_n, the raw core reset reaches hclk registers.
+[[fault]]
+patch = "tests/faults/core_reset_unsynchronized.patch"
+build = "make top-fault-netlist"
+fails = "crossings:unlisted/func"
 
 # Port budgets beyond the locked ones
 # hresetn is released synchronously to hclk like an AHB input, so it takes the AHB budget.
