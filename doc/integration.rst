@@ -197,9 +197,11 @@ a level-sensitive interrupt.
 =========================== ========================================= ==============================================
 Port                        ``hresetn`` low (AHB domain alone)        ``rst_n`` low (core domain alone)
 =========================== ========================================= ==============================================
-``ahb_hreadyout``,          High and OKAY, the slave is idle          The two-cycle ERROR response to every access,
-``ahb_hresp``                                                         the one in flight included, until at most 4
-                                                                      ``hclk`` cycles after the core leaves reset
+``ahb_hreadyout``,          High and OKAY, the slave is idle          The two-cycle ERROR response to every access
+``ahb_hresp``                                                         that the core has not yet served, the one in
+                                                                      flight included, until at most 4 ``hclk``
+                                                                      cycles after the core leaves reset. An access
+                                                                      already served may end normally
 ``ahb_irq``                 Low, and follows the core's state again   Low within two ``hclk`` cycles, because the
                             within 4 ``hclk`` cycles of the release   interrupt state resets and passes a two-stage
                                                                       synchronizer
@@ -352,8 +354,9 @@ Wrapper             Used for                         IHP SG13G2                 
 ``tmb_sync``        Two-stage synchronizers          Two reset flip-flops from synthesis        Two reset flip-flops from synthesis
 =================== ================================ ========================================== ======================================
 
-The top's block gates are one for each partition's slice of the input stage,
-one for the output collector and one for the merge decision.
+The core-released synchronizer on ``hclk`` has its reset tied inactive in both
+mappings. The top's block gates are one for each partition's slice of the input
+stage, one for the output collector and one for the merge decision.
 
 The root-gate enable loads ``ctl_active`` or a ``cfg_wr`` seen at the port.
 On IHP its D input is the NOR of the two, and its inverted output drives the

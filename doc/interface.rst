@@ -41,9 +41,10 @@ A reset of the core domain alone:
 * returns every core register, the sequencer and the slot timer to their reset
   values (IDLE, out of lock, counts zero, configuration at reset values);
 * drives ``eq_ready`` and ``tm_valid`` low while it lasts;
-* ends any AHB access in flight with an ERROR response, and answers every AHB
-  access with ERROR until the release has reached the AHB side (at most 4
-  ``hclk`` cycles after the core leaves reset);
+* ends with an ERROR response every AHB access in flight that the core has not
+  yet served (one that it has already served may end normally), and answers
+  every AHB access with ERROR until the release has reached the AHB side (at
+  most 4 ``hclk`` cycles after the core leaves reset);
 * leaves the SRAM contents undefined. Every frame begins by writing the sums, so
   no old content is ever read.
 
@@ -130,8 +131,9 @@ Port               Dir   Width  Meaning
 
 Every NONSEQ or SEQ transfer with ``ahb_hsel`` and ``ahb_hready`` high is
 passed to the core domain and waits there, so each access takes several
-``hclk`` cycles with ``ahb_hreadyout`` low. ERROR takes the usual two cycles.
-A transfer gets ERROR when:
+``hclk`` cycles with ``ahb_hreadyout`` low. An access ends at most 6 ``clk``
+cycles plus 7 ``hclk`` cycles after its address phase. ERROR takes the usual
+two cycles. A transfer gets ERROR when:
 
 * ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0;
 * the address is not in the register map below;
@@ -190,7 +192,11 @@ Offset Name                Kind Fields
 
 Every other register resets to 0. Status bits 4 to 6 are cleared by CTRL.start
 and by CTRL.abort. ``ahb_irq`` is high while irq_enable is set and any of
-STATUS bits 4 to 6 is set.
+STATUS bits 4 to 6 is set. It follows STATUS within one ``clk`` cycle and two
+``hclk`` cycles.
+
+DIST and MAPS keep the result of the last MERGE. CTRL.start and CTRL.abort
+leave them, and a MERGE that CTRL.abort interrupts still completes them.
 
 STATUS.state encodes IDLE 0, SOUND 1, LOAD 2, MERGE 3, EMIT 4 and DONE 5.
 
@@ -203,18 +209,23 @@ Sounding frame
 You write the configuration in IDLE or DONE and then set CTRL.start. The
 sequencer clears DROPPED, ACCEPTED and the slot counts and enters SOUND.
 
-The slot timer runs at all times. It synchronizes ``zc_in`` and takes either
-edge as a zero crossing unless it comes within ``ZC_HOLDOFF`` cycles of the
-last accepted edge. An accepted edge restarts the half-cycle counter and sets
-lock. The slot is the number of ``SLOT_B`` registers that the counter has
-reached (counter >= ``SLOT_Bs``), so the boundaries must be programmed in
-rising order. When the counter reaches ``ZC_TIMEOUT`` without an accepted edge,
+The slot timer runs at all times and takes either edge of ``zc_in`` as a zero
+crossing. A ``zc_in`` edge takes effect on the second ``clk`` edge after the
+``clk`` edge that first samples it, and is ignored if that is fewer than
+``ZC_HOLDOFF`` cycles after the last accepted edge. A symbol whose first beat
+is accepted on or after that edge belongs to the new half cycle. An accepted
+edge restarts the half-cycle counter and sets lock. The slot is the number of
+``SLOT_B`` registers that the counter has reached (counter >= ``SLOT_Bs``), so
+the boundaries must be programmed in rising order. When the counter reaches ``ZC_TIMEOUT`` without an accepted edge,
 lock is lost until the next edge. STATUS.lock and STATUS.slot show the timer.
+STATUS.slot has no meaning while lock is 0.
 
 In SOUND a symbol takes the timer's slot at its first beat. It is accumulated
 if lock is set at that beat and its slot holds fewer than ``SYMBOLS`` symbols in
-this frame. Otherwise it is consumed and counted in DROPPED. The first symbol
-of each slot writes its error power, and later ones add to the sums.
+this frame. Otherwise it is consumed and counted in DROPPED. A symbol is
+counted at its first beat, unless that beat is itself malformed, and stays
+counted if it turns out malformed later. The first symbol of each slot writes
+its error power, and later ones add to the sums.
 
 For carrier c of an accumulated symbol::
 
@@ -224,7 +235,9 @@ For carrier c of an accumulated symbol::
     S  = min(S + e, 65535)          later symbols
 
 When every slot holds ``SYMBOLS`` symbols, the pipeline drains and the
-sequencer enters LOAD.
+sequencer enters LOAD. The frame takes symbols, framing errors and its time-out
+up to the beat after the last symbol's final beat, so a symbol that starts on
+that beat is counted in DROPPED. Later beats are discarded as outside SOUND.
 
 Bit loading
 ~~~~~~~~~~~
@@ -269,9 +282,9 @@ Beat outside SOUND                                    Accepted and discarded
 sop inside a symbol                                   Malformed
 eop before beat 255                                   Malformed
 Beat 255 without eop                                  Malformed
-Malformed symbol in SOUND                             Accumulation stops, the pipeline drains, DONE with STATUS.malformed,
-                                                      no tone map is sent
-Frame time-out in SOUND                               As malformed, with STATUS.timeout
+Malformed symbol in SOUND                             Accumulation stops, the pipeline drains, DONE with STATUS.malformed
+                                                      and STATUS.done clear, no tone map is sent
+Frame time-out in SOUND                               As malformed, but with STATUS.timeout in place of STATUS.malformed
 Loss of lock                                          Symbols starting while out of lock are dropped. The frame time-out
                                                       still counts, in ``clk`` cycles from entry to SOUND
 ``zc_in`` glitch within ``ZC_HOLDOFF``                Ignored
@@ -283,8 +296,10 @@ Access while the core domain is in reset              ERROR
 Start and abort in one write                          Abort wins
 ===================================================== ======================================================================
 
-A malformed or timed-out frame leaves partial sums in the banks, which the next
-frame overwrites because its first symbol of each slot writes instead of adding.
+Only the first error of a frame is reported, and a malformed beat wins over a
+time-out in the same cycle. A malformed or timed-out frame leaves partial sums
+in the banks, which the next frame overwrites because its first symbol of each
+slot writes instead of adding.
 
 Partition ports
 ---------------

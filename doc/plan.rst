@@ -67,8 +67,12 @@ resets the AHB domain directly. The AHB system releases it synchronously to
 ``hclk``, so its release is timed from the port like any ``hclk`` input. It
 has no synchronizer because two extra stages would keep the slave in reset
 while the master can already start its first transfer. Only the core-in-reset
-state is synchronized into ``hclk``. The minimum reset lengths and what a reset
-of one domain alone does are given in the interface page (Clocks and resets).
+state is synchronized into ``hclk``, by a synchronizer without a reset, so
+``rst_n`` reaches no ``hclk`` register and the AHB side sees a core reset only
+on ``hclk`` edges. The core's read data and error flag for the bridge have no
+reset either, because the AHB side may be taking them when ``rst_n`` falls. The
+minimum reset lengths and what a reset of one domain alone does are given in the
+interface page (Clocks and resets).
 
 The design has two modes, ``func`` and ``shift``. In ``shift`` the case
 analysis holds ``scan_en`` and ``test_mode`` at 1 and both clocks run at 40 ns.
@@ -208,7 +212,7 @@ Figure                        Definition                                        
 ============================= ===================================================================== ======
 ``bench_symbol_cycles``       Core cycles per sounding symbol, with the source never idle           256
 ``bench_tonemap_cycles``      Core cycles from the last sounding beat accepted to the last          2,500
-                              tone-map beat accepted
+                              tone-map beat accepted, with ``tm_ready`` held high
 ============================= ===================================================================== ======
 
 Both memory mappings must give the same counts.
