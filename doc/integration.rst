@@ -9,7 +9,7 @@ south edge, and the tone-map stream and the AHB-Lite slave leave on the north
 edge. What the block does at its ports and registers is specified in the
 interface page (Interface of the tone-map builder), and how it is built in the
 plan (Plan of the tone-map builder). Both levels are signed off in release
-1.1 (run ``release_1_1``), which revised the clock trees of release 1.0.1.
+1.2 (run ``release_1_2``), whose partition layout is that of release 1.1.
 The items that are still open are listed at the end of this page.
 
 Figures on this page name the run record in ``runs/`` that measured them.
@@ -91,8 +91,8 @@ period in ``func`` and 1.2 ns in ``shift``, hold uncertainty 50 ps. Port
 budgets count from the mean clock arrival over all registers of the clock,
 and sign-off holds the port registers within 0.5 ns of that mean. Your clock
 tree must therefore allow for the block's own insertion delay, which its
-netlist and parasitics give. In release 1.1 the mean ``clk`` arrival was
-3.594 ns at the slow corner, 2.221 ns at typical and 1.460 ns at fast, and the
+netlist and parasitics give. In release 1.2 the mean ``clk`` arrival was
+3.606 ns at the slow corner, 2.227 ns at typical and 1.463 ns at fast, and the
 hand-off SDC of each corner states it (see Hand-off views).
 
 The trees of both levels are built from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
@@ -298,7 +298,7 @@ sign-off's own constraints of that level, mode and corner. On the release
 stayed within 1 ps of the mean at every corner; the best one in ``tmb_top``
 was 7.3 ps early on ``clk`` at the fast corner, so a file that served all
 corners would have moved the budgets by that much. This was not measured
-again on the release 1.1 layouts, whose reference pins differ by corner too.
+again on the release 1.1 and 1.2 layouts, whose reference pins differ by corner too.
 
 Checks
 ~~~~~~
@@ -311,8 +311,8 @@ line, a procedure and a variable added. It also counts the four partitions and
 20 memories in the merged top GDS (``scripts/handoff_gds.py``), and the count
 must fail on a copy with one partition removed.
 
-The table gives the slacks of the release 1.1 sign-off (run
-``release_1_1``). Timed from the views and the hand-off SDC of those layouts,
+The table gives the slacks of the release 1.2 sign-off (run
+``release_1_2``). Timed from the views and the hand-off SDC of those layouts,
 every slack was the same to 0.1 ps. The partition's hand-off Liberty is made
 from the flow's extraction with sign-off's capacitance for its corner, as the
 views that the top was built and signed off with.
@@ -323,9 +323,9 @@ Level        Corner  ``func`` setup ``func`` hold ``shift`` setup ``shift`` hold
 ``tmb_part`` slow    0.3333 ns      0.3871 ns     26.2634 ns      0.3871 ns
 ``tmb_part`` typical 1.4692 ns      0.2167 ns     28.0425 ns      0.2166 ns
 ``tmb_part`` fast    2.0975 ns      0.1189 ns     29.0649 ns      0.1189 ns
-``tmb_top``  slow    0.5063 ns      0.2503 ns     26.7001 ns      0.2503 ns
-``tmb_top``  typical 2.0542 ns      0.1680 ns     28.3179 ns      0.1680 ns
-``tmb_top``  fast    2.7744 ns      0.1118 ns     29.1970 ns      0.1118 ns
+``tmb_top``  slow    0.4700 ns      0.2679 ns     26.5844 ns      0.2678 ns
+``tmb_top``  typical 2.0989 ns      0.1547 ns     28.2414 ns      0.1546 ns
+``tmb_top``  fast    2.8395 ns      0.0766 ns     29.1568 ns      0.0766 ns
 ============ ======= ============== ============= =============== ==============
 
 The sky130 reference is synthesized only. Its hand-off is the synthesized
@@ -446,18 +446,18 @@ worst path there is the error-power sum.
 Open items
 ----------
 
-Both levels gave SIGNOFF PASS in release 1.1 and again with ``signoff run
---release`` (run ``release_1_1``). Its ``make signoff`` failed the top's
-clock-pin slew and the hand-off check in a first pass; both were fixed and
-the top's ECO stage onwards was made again in the same clone (the record
-says how). No pending row is open. What stays open:
+Both levels gave SIGNOFF PASS in release 1.2 and again with ``signoff run
+--release`` (run ``release_1_2``). In its ``make signoff`` the top's sign-off
+failed only because a re-run of the partition's sign-off emptied the folder
+that it read, and passed when run again on the same layout (the record says
+how). No pending row is open. What stays open:
 
 =================================== ============================================ ======================
 Item                                State                                        Run
 =================================== ============================================ ======================
 sky130 reference                    Synthesized only, so its sign-off is         ``sky130_synth_2``
                                     PARTIAL (function checks pass)
-Partition insertion delay           2.03 ns mean, 2.38 ns max at the slow        ``release_1_1``
+Partition insertion delay           2.03 ns mean, 2.38 ns max at the slow        ``release_1_2``
                                     corner, not the planned 1.5 ns
 Mutants 1, 4, 22, 25, 94, 107 (top) Survive sign-off's mutant check, whose       ``mutants_3``
 and 8 (partition)                   testbench cannot look inside. None changes
@@ -465,11 +465,11 @@ and 8 (partition)                   testbench cannot look inside. None changes
                                     catch 8, 22 and 25.
 =================================== ============================================ ======================
 
-The widest port register was 0.321 ns from the mean at sign-off (limit
-0.5 ns), and the ECO stage's hold repair covers the partition outputs: the
-near-critical endpoints lost at most 0.045 ns at the top and 0.105 ns in the
-partition from that stage's extraction to sign-off's, against its 0.12 ns
-margin.
+The widest port register was 0.433 ns from the mean at sign-off (limit
+0.5 ns), and the ECO stage's hold repair covers the partition outputs: in
+release 1.1 the near-critical endpoints lost at most 0.045 ns at the top and
+0.105 ns in the partition from that stage's extraction to sign-off's, against
+its 0.12 ns margin. This was not measured again on release 1.2.
 
 Idle power passed at 6.9% of full load in IDLE and 7.3% in SOUND without
 traffic, against 15% (run ``release_1_1``, typical corner, estimate; 12.0%

@@ -15,16 +15,16 @@ tmb_part,timed_endpoints,10538
 tmb_part,wire_length_um,996096
 tmb_top,bench_symbol_cycles,256
 tmb_top,bench_tonemap_cycles,1092
-tmb_top,cell_area_um2,368635
+tmb_top,cell_area_um2,370216
 tmb_top,core_area_um2,6.80228e+06
 tmb_top,die_area_um2,7.00899e+06
-tmb_top,excepted_endpoints,5214
+tmb_top,excepted_endpoints,5136
 tmb_top,exceptions,20
-tmb_top,hold_slack_ns,0.111799
+tmb_top,hold_slack_ns,0.076623
 tmb_top,max_delays_ns,48.695
 tmb_top,period_ns,8.695
-tmb_top,power_mw,27.8643
-tmb_top,setup_slack_ns,0.506256
-tmb_top,synth_cells,9677
-tmb_top,timed_endpoints,18026
-tmb_top,wire_length_um,1.4014e+06
+tmb_top,power_mw,27.7745
+tmb_top,setup_slack_ns,0.469973
+tmb_top,synth_cells,9905
+tmb_top,timed_endpoints,17955
+tmb_top,wire_length_um,1.41931e+06

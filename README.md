@@ -4,51 +4,65 @@ This block estimates the channel of a G.hn powerline link over 2,048 carriers in
 
 ![Routed top level: four partitions in a row between the south and north strips](doc/images/tmb_top_routed.png)
 
-The picture shows the routed top level of release 1.1 (run `release_1_1`), made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the placed top and the placed and routed partition of the same run (`make part-image PART_STAGE=3_place` and `6_final`).
+The picture shows the routed top level of release 1.2 (run `release_1_2`), made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the placed top and the placed and routed partition of the same run (`make part-image PART_STAGE=3_place` and `6_final`).
 
 ## Releases
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 1.2 | `003dcad` | Top-level RTL mends: `ahb_irq` masked while CTRL.start or CTRL.abort is pending, the slot timer's slot loaded with lock on the accepting edge, the core reset seen on `hclk` only through a synchronizer. Testbench checks and a planted crossings fault for them, interface page rules added. Top laid out again; partition as in 1.1 | `runs/release_1_2.rst`, `runs/rtl_change_3.rst` |
 | 1.1 | `9579649` | Clock power recovery: revised clock trees at both levels, the flow's extraction read with sign-off's capacitance by corner, setup repair and clock-leaf sizing in the ECO stage. RTL, testbench, constraints and floorplan as in 1.0.1 | `runs/release_1_1.rst` |
 | 1.0.1 | `d19c559` | Layout, RTL and constraints of 1.0; testbench reset and AHB tests, bench bound checks, plain hand-off SDC, CI package installs | `runs/release_1_0_1.rst` |
 | 1.0 | `415d967` | First signed-off release | `runs/release_1_0.rst` |
 
-To build a release: clone the project next to its own checkout (so that sign-off finds the locked limits beside it and compares `lock`), check out the release's commit, link `build` to an empty folder, and run `make signoff`; then `signoff run signoff/tmb_part.toml --release --out build/signoff_release/tmb_part` and `signoff run signoff/tmb_top.toml --release -D variant=base --out build/signoff_release/tmb_top`. For example, `git clone <project> tmb-1.1 && cd tmb-1.1 && git checkout 9579649 && ln -s /var/cache/tmb-1.1 build && make signoff`. Releases 1.0 and 1.0.1 build the same way from their commits; their records stay as they were written.
+To build a release: clone the project next to its own checkout (so that sign-off finds the locked limits beside it and compares `lock`), check out the release's commit, link `build` to an empty folder, and run `make signoff`; then `signoff run signoff/tmb_part.toml --release --out build/signoff_release/tmb_part` and `signoff run signoff/tmb_top.toml --release -D variant=base --out build/signoff_release/tmb_top`. For example, `git clone <project> tmb-1.2 && cd tmb-1.2 && git checkout 003dcad && ln -s /var/cache/tmb-1.2 build && make signoff`. Releases 1.0, 1.0.1 and 1.1 build the same way from their commits; their records stay as they were written.
 
-Release 1.1's `make signoff`, from a clean clone, failed two steps in its first pass: the top's clock-pin slew (169 ps at four registers, limit 150 ps) and the hand-off check (the hand-off Liberty read the flow's extraction at nominal capacitance); its idle-power check was stopped by hand once the layout it read was superseded. Both were fixed in the ECO stage and the hand-off script, and in the same clone the top's ECO stage and every step after it were made again at the release commit; the partition's stages, whose inputs that fix does not touch, stand from the first pass (`runs/release_1_1.rst`, How it ran). Both levels then gave SIGNOFF PASS (29 and 30 checks) and SIGNOFF PASS with `--release` (30 and 31 checks), and every project check passed. Main after `9579649` changes only records and documents.
+Release 1.2 was built in one clone: the partition at `9edae55` (release 1.1's inputs), then `make signoff` at `de16cd9`, moved to `003dcad` during the top's flow (that commit adds testbench checks only, which the layout does not read). The partition's and the sky130 reference's sign-offs were run again at `003dcad` for the new bench checks. That partition run emptied its output folder while the top's sign-off was reading it, so the top's `drc`, `lvs` and `levels` found no clean run of the partition and failed, and `make signoff` ended with `top-signoff` FAIL. The top's sign-off was run again on the same layout and gave SIGNOFF PASS with 31 checks; both levels then passed with `--release` (`runs/release_1_2.rst`, How it ran). Release 1.1's record tells how it was built in two passes. Main after `003dcad` changes only records and documents.
 
 ## Targets and results
 
-The figures come from run `release_1_1` at commit `9579649`, except where a row names another run. `runs/runs.csv` lists every run, and `runs/*.rst` holds a record of each one that decided something. Figures marked as estimates rest on an abstract, a netlist without wires, a typical-only SRAM view or propagated activity.
+The figures come from run `release_1_2` at commit `003dcad`, except where a row names another run. `runs/runs.csv` lists every run, and `runs/*.rst` holds a record of each one that decided something. Figures marked as estimates rest on an abstract, a netlist without wires, a typical-only SRAM view or propagated activity.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | `release_1_1` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | `release_1_1` |
-| Partition setup, slow corner, `func` | 0 ns | +0.333 ns (sign-off, extracted) | `release_1_1` |
-| Partition hold, fast corner | 0 ns | +0.119 ns | `release_1_1` |
-| Top setup, slow corner, `func` | 0 ns | +0.506 ns (sign-off, extracted) | `release_1_1` |
-| Top hold, fast corner | 0 ns | +0.112 ns | `release_1_1` |
-| Top port skew, `clk`, slow | 0.5 ns | 0.321 ns | `release_1_1` |
-| Top clock-pin slew, typical | 150 ps | 129 ps | `release_1_1` |
-| Flat timing of both levels | 0 ns | setup +0.506 ns, hold +0.084 ns, every mode and corner, between registers and memories (`make check-flat-timing`) | `release_1_1` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | `release_1_2` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | `release_1_2` |
+| Partition setup, slow corner, `func` | 0 ns | +0.333 ns (sign-off, extracted) | `release_1_2` |
+| Partition hold, fast corner | 0 ns | +0.119 ns | `release_1_2` |
+| Top setup, slow corner, `func` | 0 ns | +0.470 ns (sign-off, extracted) | `release_1_2` |
+| Top hold, fast corner | 0 ns | +0.077 ns | `release_1_2` |
+| Top port skew, `clk`, slow | 0.5 ns | 0.433 ns | `release_1_2` |
+| Top clock-pin slew, typical | 150 ps | 107 ps | `release_1_2` |
+| Flat timing of both levels | 0 ns | setup +0.470 ns, hold +0.109 ns, every mode and corner, between registers and memories (`make check-flat-timing`) | `release_1_2` |
 | Cycles per sounding symbol | at most 256 | 256 | sign-off bench, `+test=workload` |
-| Last sounding beat to last tone-map beat | at most 2,500 cycles | 1,092 | sign-off bench, `+test=workload` |
-| Both memory mappings, same cycle counts | identical | identical (sign-off's bench at each level) | `release_1_1` |
-| Partition utilization | 54% | 52.7% at the final layout (293,817 um2 of cells) | `release_1_1` |
-| Partition outline (goal) | at most 1,365,000 um2 | 905.28 x 1,462.86 um, 1,324,298 um2 | `release_1_1` |
-| Top outline (goal) | at most 7,020,000 um2 | 3,745.92 x 1,871.10 um, 7,008,991 um2 | `release_1_1` |
-| Channels between partitions | at most 30 um | 29.76 um | `release_1_1`, `scripts/check_channels.py` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `release_1_1`, `scripts/check_tm2.py` |
-| Mutants caught by sign-off's testbench | 85% of the 30 drawn, 70% of the 20 in control logic | top 26 of 30 and 18 of 20, partition 29 of 30 and 20 of 20; survivors traced in `runs/mutants_3.rst` | `release_1_1` |
-| Scan shift | every chain | 19 chains of the top and 4 of the partition shift through | `release_1_1` |
-| Idle power against full load | within 15% | 6.9% in IDLE, 7.3% in SOUND without traffic: 3.62 and 3.83 mW against 52.3 mW, typical corner (estimate; 12.0% and 12.4% in release 1.0.1) | `release_1_1` |
-| Power on the workload, typical | recorded | partition 5.43 mW; top's own cells and memories 27.9 mW | `release_1_1` |
-| IR drop, top | recorded | 0.86 mV (0.07%) | `release_1_1` |
-| Partition cells (ceiling 32,000) | about 16,000 | 14,032 at synthesis | `release_1_1` |
-| Top cells, own logic (ceiling 18,000) | about 9,000 | 9,677 at synthesis | `release_1_1` |
-| sky130 reference at 80 MHz (ss, 1.60 V, 100 C) | recorded | 48,068 cells, setup WNS -0.804 ns (estimate) | `sky130_synth_2`, again in `release_1_1` |
+| Last sounding beat to last tone-map beat, `tm_ready` high | at most 2,500 cycles | 1,092 | sign-off bench, `+test=workload` |
+| Both memory mappings, same cycle counts | identical | identical (sign-off's bench at each level) | `release_1_2` |
+| Partition utilization | 54% | 52.7% at the final layout (293,817 um2 of cells) | `release_1_2` |
+| Partition outline (goal) | at most 1,365,000 um2 | 905.28 x 1,462.86 um, 1,324,298 um2 | `release_1_2` |
+| Top outline (goal) | at most 7,020,000 um2 | 3,745.92 x 1,871.10 um, 7,008,991 um2 | `release_1_2` |
+| Channels between partitions | at most 30 um | 29.76 um | `release_1_2`, `scripts/check_channels.py` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `release_1_2`, `scripts/check_tm2.py` |
+| Mutants caught by sign-off's testbench | 85% of the 30 drawn, 70% of the 20 in control logic | top 26 of 30 and 18 of 20, partition 29 of 30 and 20 of 20; survivors traced in `runs/mutants_3.rst` | `release_1_2` |
+| Planted faults caught by sign-off | every [[fault]] | 1 of 1: the `hclk` synchronizer cleared by `rst_n` fails `crossings` | `release_1_2` |
+| Scan shift | every chain | 19 chains of the top and 4 of the partition shift through | `release_1_2` |
+| Idle power against full load | within 15% | 6.8% in IDLE, 7.2% in SOUND without traffic: 3.54 and 3.76 mW against 52.2 mW, typical corner (estimate; 6.9% and 7.3% in release 1.1) | `release_1_2` |
+| Power on the workload, typical | recorded | partition 5.43 mW; top with its four partitions 27.8 mW | `release_1_2` |
+| IR drop, top | recorded | 0.54 mV (0.05%) | `release_1_2` |
+| Partition cells (ceiling 32,000) | about 16,000 | 14,032 at synthesis | `release_1_2` |
+| Top cells, own logic (ceiling 18,000) | about 9,000 | 9,905 at synthesis | `release_1_2` |
+| sky130 reference at 80 MHz (ss, 1.60 V, 100 C) | recorded | 48,039 cells, setup WNS -0.804 ns (estimate) | `sky130_synth_2`, again in `release_1_2` |
+
+## Release 1.2 (top-level RTL faults)
+
+Three faults of the top's own RTL broke rules of the interface page and of AHB-Lite. Each is mended at its cause, and each has a test that fails on the RTL before the mend (`9edae55`) and passes after it (`70b07a1`), recorded in `runs/rtl_change_3.rst`.
+
+| Fault | Mend | Test | Before | After |
+|---|---|---|---|---|
+| One CTRL write that set irq_enable with start or abort pulsed `ahb_irq` for one `hclk` cycle from DONE | `irq_pending` held at 0 while a command is pending | `+test=ahb`: `ahb_irq` watched on every `hclk` edge after CTRL = 0x101 and 0x102 from DONE, at four phases of `hclk` against `clk` | fail (7 of 8 phase repeats) | pass |
+| The slot timer showed the old half cycle's slot for one cycle after each accepted edge, with lock already set | slot register loaded with the restarted count's slot on the accepting edge | `+test=slot_timer`: probes -1 to 8 cycles from the taking edge with `SLOT_B0` = 1, and after a loss of lock with slot 0 full | fail (no probe in slot 0; a probe accumulated in slot 7; STATUS lock with slot 7) | pass |
+| The `hclk` synchronizer of the core-released state was cleared by `rst_n` at once, and the core's bridge response by the core reset | synchronizer without a reset; bridge response without a reset | sign-off's `crossings` with entries that state only what the RTL does (the core reset reaches only its `clk` synchronizer), kept as a planted fault in `signoff/tmb_top.toml` | fail (`rst_n` to `u_ahb_slave.u_alive_sync.stage1` unlisted) | pass |
+
+The interface page also gained the rules that a reader could not find: status after errors, when DROPPED and ACCEPTED count, DIST and MAPS across start and abort, STATUS.slot out of lock, the end of SOUND, the slot timer's edge timing and hold-off boundary, the AHB access bound, the interrupt latency and the core reset's ERROR rule for accesses that the core has not yet served.
 
 ## Release 1.1 targets (clock power recovery)
 
@@ -75,22 +89,24 @@ What changed: the partition's pin feeds the root gate at once and a buffered lin
 
 Closed:
 
-- Release 1.1 is signed off at both levels with the locked limits compared, and `signoff run --release` passed on both; every project check passed: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views with their plain SDC, and their check. No pending row is open.
-- Clock power recovery: the standard-cell clock power at full load and the standard-cell power in IDLE are below their targets, and the partition's skew is no wider than in release 1.0.1 (table above).
-- The top's failing clock-gate enable of `tree_revision_1` was traced to the flow reading its extraction at nominal capacitance (sign-off reads 1.12 times at the slow corner) and to an 11-buffer chain left by setup repair; both are fixed in the flow (`runs/top_eco_1.rst`, design review CT-6).
-- Hold margins: the ECO stage, which makes the last hold repair at both levels, now times the layout as sign-off does, so the loss from it to sign-off is the reroute after its edits alone (near-critical loss 0.105 ns in the partition and 0.045 ns at the top against the stage's 0.12 ns margin, `runs/release_1_1.rst`, Hold margins).
-- Releases 1.0 and 1.0.1 are recorded as they were (`runs/release_1_0.rst`, `runs/release_1_0_1.rst`) and build from their commits.
-- Every survivor of the release 1.0 mutant check was traced to the ports (`runs/mutants_3.rst`). Mutants 1 and 4 are equivalent by sign-off's own proof on the sky130 mapping, and 25, 94 and 107 by written reasons. Checks bound inside the design, which `scripts/run_bench.sh` compiles, catch 8, 22 and 25, each shown failing on its planted mutant.
+- Release 1.2 is signed off at both levels with the locked limits compared, and `signoff run --release` passed on both (30 and 31 checks); every project check passed: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views with their plain SDC, and their check. No pending row is open.
+- The spurious interrupt, the late slot after each zero crossing and the unsynchronized core reset on the AHB side are mended in the RTL, with tests that fail before the mends and pass after them (Release 1.2 above). The sign-off configuration's [[crossing]] reasons and the plan's crossing table describe the mended RTL.
+- Clock power recovery of release 1.1: the standard-cell clock power at full load and the standard-cell power in IDLE are below their targets, and the partition's skew is no wider than in release 1.0.1 (table above; release 1.2's partition layout is release 1.1's).
+- Hold margins: the ECO stage, which makes the last hold repair at both levels, times the layout as sign-off does (near-critical loss 0.105 ns in the partition and 0.045 ns at the top against the stage's 0.12 ns margin, measured on release 1.1, `runs/release_1_1.rst`, Hold margins).
+- Releases 1.0, 1.0.1 and 1.1 are recorded as they were and build from their commits.
+- Every survivor of the release 1.0 mutant check was traced to the ports (`runs/mutants_3.rst`). Mutants 1 and 4 are equivalent by sign-off's own proof on the sky130 mapping, and 25, 94 and 107 by written reasons. Checks bound inside the design, which `scripts/run_bench.sh` compiles, catch 8, 22 and 25, each shown failing on its planted mutant. Release 1.2 draws the same mutants and leaves the same survivors.
 - The hand-off SDC is plain SDC, one file for each level, mode and corner. `make check-handoff` times both levels from the hand-off files alone and fails on an SDC with a `source` line, a procedure or a variable.
 - `.ci/run` installs the Debian packages of any missing tool it uses and passes with an empty `HOME`.
 
 Open:
 
-- The partition's insertion delay at the slow corner is 2.032 ns (mean) and 2.375 ns (max) in release 1.1, against the planned 1.5 ns. It was missed after the recorded attempts of `runs/part_cts_3.rst` (x1 to x9, among them the pin feeding the root gate, the root gate's `buf_16`, delay cells for chains, gates at the middle of their loads and padded early registers) and the two full builds; the best figure is 1.970 ns mean in `tree_revision_1` (read at nominal capacitance). What limits it is the tree builder's structure: a tree rooted at the middle of the partition with about seven levels of `buf_8` at 190 um to the far registers, after the root gate (0.26 ns) and its `buf_16` (0.46 ns). A spine up the logic column would be needed. The top's own register tree (mean 3.594 ns at the slow corner) is longer than the partitions' in any case, so the trunk to the partitions is delayed to match.
+- The partition's insertion delay at the slow corner is 2.032 ns (mean) and 2.375 ns (max), against the planned 1.5 ns. It was missed after the recorded attempts of `runs/part_cts_3.rst` (x1 to x9) and two full builds; the best figure is 1.970 ns mean in `tree_revision_1` (read at nominal capacitance). What limits it is the tree builder's structure: a tree rooted at the middle of the partition with about seven levels of `buf_8` at 190 um to the far registers, after the root gate (0.26 ns) and its `buf_16` (0.46 ns). A spine up the logic column would be needed. The top's own register tree is longer than the partitions' in any case, so the trunk to the partitions is delayed to match.
 - The sky130 reference is synthesized only, as the requirements ask, so its sign-off is PARTIAL by design (design, size, bench, coverage and mutants pass).
 - Sign-off's own mutant check, whose testbench may not look inside the design, still counts 1, 4, 22, 25, 94 and 107 as survivors at the top (26 of 30 and 18 of 20 caught) and 8 at the partition (29 of 30). Both levels pass the bar. Mutants 25, 94 and 107 are equivalent at the ports by reasoning, not by a formal proof. The partition's `test_mode` port is unread and listed under [[allow]].
-- The flow's placement, tree and global-route stages still estimate wires at nominal capacitance; only readers of the extraction take sign-off's corners. The ECO stage's setup margin at the top (0.3 ns) covers the reroute after its edits, which cost a path 0.16 ns in trial eco1.
-- Release 1.1 was not made by one uninterrupted `make signoff` at its commit: the top's ECO stage onwards ran a second time in the same clone after the first pass failed two steps (Releases above).
+- No simulation shows the core-reset fault on the AHB side, so its mend rests on the crossings check and the RTL. The read-data part of it is not visible to the crossings check, which takes the read data as qualified by the acknowledge whatever clears it.
+- The new `+test=ahb` interrupt check missed the old pulse in one of its eight phase repeats and in its single first write, because a one-cycle `clk` pulse can fall between two `hclk` edges; the other seven repeats caught it.
+- The flow's placement, tree and global-route stages still estimate wires at nominal capacitance; only readers of the extraction take sign-off's corners. The ECO stage's setup margin at the top (0.3 ns) covers the reroute after its edits.
+- Release 1.2's `make signoff` ended with `top-signoff` FAIL, because a re-run of the partition's sign-off emptied the folder that the top's `drc`, `lvs` and `levels` read; the top's sign-off passed when run again on the same layout (Releases above). `make hold-gap` and `make clock-power` were not run on release 1.2.
 
 ## Building
 
@@ -102,7 +118,7 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make part-place` | Partition through detailed placement, `build/part` |
 | `make top-place` | Top level through detailed placement, `build/top` |
 | `make part-final`, `make top-final` | Routed GDS of each level |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each and the project's own checks, steps side by side with a status each in `build/signoff_steps` (3 h 23 min in `release_1_0_1` beside a CI run and the release runs; in `release_1_1`'s first pass every step but the idle-power check had ended after 2 h 39 min, and that check took 32 min on its own with its RTL model built) |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each and the project's own checks, steps side by side with a status each in `build/signoff_steps` (3 h 23 min in `release_1_0_1` beside a CI run and the release runs; 2 h 4 min in `release_1_2` after the partition's 38-min flow, its idle-power check taking 39 min with both models built) |
 | `make sky130-sta` | sky130 reference synthesis and timing, `build/sky130` |
 | `scripts/run_bench.sh both` | Testbench on both memory mappings, with the cycle counts compared; `random` runs it from ten random starts |
 | `make handoff`, `make check-handoff` | Hand-off views in `build/handoff` with a manifest, and their check against sign-off |
@@ -110,6 +126,7 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make part-clock-power`, `make top-clock-power` | Tree power of a stage with every gate open, typical corner, placement parasitics (an estimate for comparing trees) |
 | `make clock-power` | Clock power by part of the tree at both levels in IDLE, SOUND and at full load, from the idle-power check's sessions (estimate) |
 | `make hold-gap` | Hold lost from global route, and from the ECO stage's extraction, to sign-off's extraction at each level, endpoint by endpoint |
+| `make top-fault-netlist` | Top synthesis linked and written as the final database, which sign-off's planted crossings fault builds in its copy of the project |
 
 `build/` holds every generated file and is never committed.
 
