@@ -26,7 +26,7 @@ The figures come from run `release_1_2` at commit `003dcad`, except where a row 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | `release_1_2` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | `release_1_2` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with `--release` | `release_1_2` |
 | Partition setup, slow corner, `func` | 0 ns | +0.333 ns (sign-off, extracted) | `release_1_2` |
 | Partition hold, fast corner | 0 ns | +0.119 ns | `release_1_2` |
 | Top setup, slow corner, `func` | 0 ns | +0.470 ns (sign-off, extracted) | `release_1_2` |
@@ -89,7 +89,7 @@ What changed: the partition's pin feeds the root gate at once and a buffered lin
 
 Closed:
 
-- Release 1.2 is signed off at both levels with the locked limits compared, and `signoff run --release` passed on both (30 and 31 checks); every project check passed: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views with their plain SDC, and their check. No pending row is open.
+- Release 1.2 is signed off at both levels with the locked limits compared, and `signoff run --release` passed on both (30 and 32 checks); every project check passed: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views with their plain SDC, and their check. No pending row is open.
 - The spurious interrupt, the late slot after each zero crossing and the unsynchronized core reset on the AHB side are mended in the RTL, with tests that fail before the mends and pass after them (Release 1.2 above). The sign-off configuration's [[crossing]] reasons and the plan's crossing table describe the mended RTL.
 - Clock power recovery of release 1.1: the standard-cell clock power at full load and the standard-cell power in IDLE are below their targets, and the partition's skew is no wider than in release 1.0.1 (table above; release 1.2's partition layout is release 1.1's).
 - Hold margins: the ECO stage, which makes the last hold repair at both levels, times the layout as sign-off does (near-critical loss 0.105 ns in the partition and 0.045 ns at the top against the stage's 0.12 ns margin, measured on release 1.1, `runs/release_1_1.rst`, Hold margins).
