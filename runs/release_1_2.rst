@@ -154,9 +154,19 @@ load.
 38 min, and ended with ``signoff: FAIL in top-signoff`` for the reason above;
 every other step passed.
 
+``make hold-gap`` (fast corner, near-critical endpoints, loss from each
+view's slack to sign-off's)::
+
+   hold-gap: part, eco to sign-off   All  7232  near 2616  near min -0.105  u_banks.g_bank[1].u_ram.u_macro/A_DIN[5] (+0.255 to +0.150)
+   hold-gap: top, eco to sign-off    All  9920  near 4733  near min -0.056  u_regfile.bridge_rdata[4]$_SDFFCE_PP0P_/D (+0.276 to +0.220)
+   hold-gap: part, grt to sign-off   All  7189  near 2492  near min -0.148
+   hold-gap: top, grt to sign-off    All  9058  near 4813  near min -0.122
+
+Both ECO-stage losses lie under the stage's 0.12 ns margin (0.105 and 0.045
+ns in release 1.1).
+
 Not run
 -------
 
-``make hold-gap`` and ``make clock-power`` were not run on this release. The
-partition's layout is release 1.1's, and the top's ECO stage ran with the same
-margins.
+``make clock-power`` was not run on this release; the idle-power check's
+figures above give the clock power by level.

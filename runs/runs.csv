@@ -67,3 +67,4 @@ hold_margins_3,both,hold gap,,,,,,,recorded in release_1_1.rst (Hold margins); m
 rtl_change_3,tmb_top,RTL change,,,,,,,interrupt masked while a command is pending; slot loaded with lock on the accepting edge; core-released hclk synchronizer and bridge response without reset; +test=ahb and +test=slot_timer fail on 9edae55 and pass on 70b07a1; crossings unlisted/func fails on the old RTL's synthesis netlist and passes on the new
 release_1_2,tmb_part,sign-off,0.333,0.000,0.119,,0,295254,commit 003dcad (partition flow at 9edae55 with the same inputs); layout identical to release_1_1; SIGNOFF PASS 29 checks; --release PASS 30; utilization 52.7%; insertion slow mean 2.032 max 2.375 skew 0.592 ns; power 5.43 mW; IR 0.44 mV
 release_1_2,tmb_top,sign-off,0.470,0.000,0.077,,0,370216,commit 003dcad; top laid out again from synthesis; make signoff's top-signoff failed drc/lvs/levels while the partition's sign-off was re-run; re-run SIGNOFF PASS 31 checks; --release PASS 32; port skew 0.433 ns; clock-pin slew 107 ps; power 27.8 mW; IR 0.54 mV; flat setup +0.470 hold +0.109; idle 6.8% and 7.2% (estimate)
+hold_margins_4,both,hold gap,,,,,,,recorded in release_1_2.rst; make hold-gap on release_1_2: ECO stage's extraction to sign-off near-critical loss 0.105 ns (partition) and 0.056 ns (top) against the 0.12 ns margin; global route to sign-off 0.148 and 0.122 ns

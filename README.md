@@ -92,7 +92,7 @@ Closed:
 - Release 1.2 is signed off at both levels with the locked limits compared, and `signoff run --release` passed on both (30 and 32 checks); every project check passed: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views with their plain SDC, and their check. No pending row is open.
 - The spurious interrupt, the late slot after each zero crossing and the unsynchronized core reset on the AHB side are mended in the RTL, with tests that fail before the mends and pass after them (Release 1.2 above). The sign-off configuration's [[crossing]] reasons and the plan's crossing table describe the mended RTL.
 - Clock power recovery of release 1.1: the standard-cell clock power at full load and the standard-cell power in IDLE are below their targets, and the partition's skew is no wider than in release 1.0.1 (table above; release 1.2's partition layout is release 1.1's).
-- Hold margins: the ECO stage, which makes the last hold repair at both levels, times the layout as sign-off does (near-critical loss 0.105 ns in the partition and 0.045 ns at the top against the stage's 0.12 ns margin, measured on release 1.1, `runs/release_1_1.rst`, Hold margins).
+- Hold margins: the ECO stage, which makes the last hold repair at both levels, times the layout as sign-off does. On release 1.2 the near-critical endpoints lost at most 0.105 ns in the partition and 0.056 ns at the top from that stage's extraction to sign-off's, against the stage's 0.12 ns margin (`make hold-gap`, `runs/release_1_2.rst`).
 - Releases 1.0, 1.0.1 and 1.1 are recorded as they were and build from their commits.
 - Every survivor of the release 1.0 mutant check was traced to the ports (`runs/mutants_3.rst`). Mutants 1 and 4 are equivalent by sign-off's own proof on the sky130 mapping, and 25, 94 and 107 by written reasons. Checks bound inside the design, which `scripts/run_bench.sh` compiles, catch 8, 22 and 25, each shown failing on its planted mutant. Release 1.2 draws the same mutants and leaves the same survivors.
 - The hand-off SDC is plain SDC, one file for each level, mode and corner. `make check-handoff` times both levels from the hand-off files alone and fails on an SDC with a `source` line, a procedure or a variable.
@@ -106,7 +106,7 @@ Open:
 - No simulation shows the core-reset fault on the AHB side, so its mend rests on the crossings check and the RTL. The read-data part of it is not visible to the crossings check, which takes the read data as qualified by the acknowledge whatever clears it.
 - The new `+test=ahb` interrupt check missed the old pulse in one of its eight phase repeats and in its single first write, because a one-cycle `clk` pulse can fall between two `hclk` edges; the other seven repeats caught it.
 - The flow's placement, tree and global-route stages still estimate wires at nominal capacitance; only readers of the extraction take sign-off's corners. The ECO stage's setup margin at the top (0.3 ns) covers the reroute after its edits.
-- Release 1.2's `make signoff` ended with `top-signoff` FAIL, because a re-run of the partition's sign-off emptied the folder that the top's `drc`, `lvs` and `levels` read; the top's sign-off passed when run again on the same layout (Releases above). `make hold-gap` and `make clock-power` were not run on release 1.2.
+- Release 1.2's `make signoff` ended with `top-signoff` FAIL, because a re-run of the partition's sign-off emptied the folder that the top's `drc`, `lvs` and `levels` read; the top's sign-off passed when run again on the same layout (Releases above). `make clock-power` was not run on release 1.2.
 
 ## Building
 
@@ -129,6 +129,8 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make top-fault-netlist` | Top synthesis linked and written as the final database, which sign-off's planted crossings fault builds in its copy of the project |
 
 `build/` holds every generated file and is never committed.
+
+`flow/tmb_top/rename_diodes.tcl` is a one-off ECO script that no layout since `make_signoff_2` needs: it gave the partition diodes of a top database routed before commit `36ea25a` the names that `partition_diodes.tcl` gives from that commit on, and runs at `36ea25a` on such a database (as in `runs/make_signoff_2.rst`). Neither the build nor CI calls it.
 
 Sign-off's `lock` check compares the project with the specification's locked limits, which it looks for in a fixed place beside the checkout, so a clone made anywhere else reports `lock` as not applicable. To make a release run that compares it, clone the release commit next to the project's own checkout, link its `build` to an empty folder, and run `make signoff` there. Then run `signoff run signoff/tmb_part.toml --release --out build/signoff_release/tmb_part` and the same for `tmb_top`, which also compare the recorded figures in `runs/signoff.csv`.
 
