@@ -154,19 +154,24 @@ load.
 38 min, and ended with ``signoff: FAIL in top-signoff`` for the reason above;
 every other step passed.
 
-``make hold-gap`` (fast corner, near-critical endpoints, loss from each
-view's slack to sign-off's)::
+``make hold-gap`` (fast corner; loss from each view's slack to sign-off's,
+the ``All`` row of each comparison)::
 
-   hold-gap: part, eco to sign-off   All  7232  near 2616  near min -0.105  u_banks.g_bank[1].u_ram.u_macro/A_DIN[5] (+0.255 to +0.150)
-   hold-gap: top, eco to sign-off    All  9920  near 4733  near min -0.056  u_regfile.bridge_rdata[4]$_SDFFCE_PP0P_/D (+0.276 to +0.220)
-   hold-gap: part, grt to sign-off   All  7189  near 2492  near min -0.148
-   hold-gap: top, grt to sign-off    All  9058  near 4813  near min -0.122
+   hold-gap: part, grt to sign-off
+   All                      7189  -0.383  -0.169  -0.111   2492    -0.148  u_banks.g_bank[0].u_ram.u_macro/A_DIN[0] (+0.282 to +0.135)
+   hold-gap: part, eco to sign-off
+   All                      7232  -0.192  -0.024  -0.016   2616    -0.105  u_banks.g_bank[1].u_ram.u_macro/A_DIN[5] (+0.255 to +0.150)
+   hold-gap: top, grt to sign-off
+   All                      9058  -0.520  -0.293  -0.224   4813    -0.122  u_merge.partial[360]$_DFFE_PP_/SCD (+0.275 to +0.153)
+   hold-gap: top, eco to sign-off
+   All                      9920  -0.215  -0.024  -0.013   4733    -0.056  u_regfile.bridge_rdata[4]$_SDFFCE_PP0P_/D (+0.276 to +0.220)
 
-Both ECO-stage losses lie under the stage's 0.12 ns margin (0.105 and 0.045
+The columns are count, minimum, 1st and 5th percentile, near-critical count,
+near-critical minimum and its worst endpoint. Both ECO-stage losses lie under the stage's 0.12 ns margin (0.105 and 0.045
 ns in release 1.1).
 
 Not run
 -------
 
 ``make clock-power`` was not run on this release; the idle-power check's
-figures above give the clock power by level.
+figures above give the clock power of the whole design.
