@@ -167,8 +167,8 @@ the ``All`` row of each comparison)::
    All                      9920  -0.215  -0.024  -0.013   4733    -0.056  u_regfile.bridge_rdata[4]$_SDFFCE_PP0P_/D (+0.276 to +0.220)
 
 The columns are count, minimum, 1st and 5th percentile, near-critical count,
-near-critical minimum and its worst endpoint. Both ECO-stage losses lie under the stage's 0.12 ns margin (0.105 and 0.045
-ns in release 1.1).
+near-critical minimum and its worst endpoint. Both ECO-stage losses lie under
+the stage's 0.12 ns margin (0.105 and 0.045 ns in release 1.1).
 
 Not run
 -------
