@@ -467,9 +467,9 @@ and 8 (partition)                   testbench cannot look inside. None changes
 
 The widest port register was 0.433 ns from the mean at sign-off (limit
 0.5 ns), and the ECO stage's hold repair covers the partition outputs: in
-release 1.1 the near-critical endpoints lost at most 0.045 ns at the top and
-0.105 ns in the partition from that stage's extraction to sign-off's, against
-its 0.12 ns margin. This was not measured again on release 1.2.
+release 1.2 (``make hold-gap``, run ``release_1_2``) the near-critical
+endpoints lost at most 0.105 ns in the partition and 0.056 ns at the top from
+that stage's extraction to sign-off's, against its 0.12 ns margin.
 
 Idle power passed at 6.9% of full load in IDLE and 7.3% in SOUND without
 traffic, against 15% (run ``release_1_1``, typical corner, estimate; 12.0%

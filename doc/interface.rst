@@ -236,8 +236,9 @@ For carrier c of an accumulated symbol::
 
 When every slot holds ``SYMBOLS`` symbols, the pipeline drains and the
 sequencer enters LOAD. The frame takes symbols, framing errors and its time-out
-up to the beat after the last symbol's final beat, so a symbol that starts on
-that beat is counted in DROPPED. Later beats are discarded as outside SOUND.
+up to the clk cycle after the one in which the last symbol's final beat is
+accepted, so a symbol whose first beat is accepted in that cycle is counted in
+DROPPED. Later beats are discarded as outside SOUND.
 
 Bit loading
 ~~~~~~~~~~~
