@@ -56,3 +56,16 @@ hold-gap:
 # Clock power by part of the tree at both levels, from the idle-power check's sessions (estimate)
 clock-power:
 	python3 scripts/clock_power.py
+
+# The kit's antenna rule on each level's GDS, with the metal and gates inside the memories and
+# partitions, which sign-off's check_antennas does not see; a driver or diode protects a gate
+# only from the layer that joins it (scripts/antenna_gds.py). About half an hour a level.
+.PHONY: check-antenna-part check-antenna-top
+ANTENNA_THREADS ?= 4
+check-antenna-part:
+	python3 scripts/antenna_gds.py --gds $(PART_BASE)/6_final.gds --top tmb_part \
+	  --out build/antenna/tmb_part --threads $(ANTENNA_THREADS)
+
+check-antenna-top:
+	python3 scripts/antenna_gds.py --gds $(TOP_BASE)/6_final.gds --top tmb_top \
+	  --out build/antenna/tmb_top --threads $(ANTENNA_THREADS)

@@ -102,7 +102,7 @@ sky130-sta: sky130-synth
 # to build/signoff_steps, and the target fails at the end if any step did.
 SIGNOFF_STEPS := part-final part-views part-signoff check-utilization check-scan-part \
 	top-final top-signoff top-checks check-scan-top check-xprop check-flat-timing check-idle-power \
-	sky130-sta sky130-signoff handoff check-handoff
+	sky130-sta sky130-signoff handoff check-handoff check-antenna-part check-antenna-top
 SIGNOFF_STEP_DIR := $(CURDIR)/build/signoff_steps
 
 .PHONY: signoff signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
@@ -123,9 +123,9 @@ signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 # Order between the steps
 step-part-views: step-part-final
 step-part-signoff step-top-final: step-part-views
-step-check-utilization step-check-scan-part: step-part-final
+step-check-utilization step-check-scan-part step-check-antenna-part: step-part-final
 step-top-signoff: step-top-final step-part-signoff
-step-top-checks step-check-scan-top step-check-xprop: step-top-final
+step-top-checks step-check-scan-top step-check-xprop step-check-antenna-top: step-top-final
 step-check-flat-timing: step-top-signoff step-part-signoff
 # The power check reads sign-off's netlists and typical SPEF, which a running sign-off empties
 step-check-idle-power: step-top-signoff step-part-signoff

@@ -1,7 +1,7 @@
 # Hold repair on the extracted layout
 #
 # Both levels run this stage. The partition names its settings PART_*; the top sets ECO_SDC,
-# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_FILL_CELLS, ECO_EDIT_TCL (a script of edits) and
+# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_FILL_CELLS, ECO_MACRO_GAP, ECO_EDIT_TCL (a script of edits) and
 # ECO_SETUP_FREE (ports whose paths are timed for hold only). FLOW_ROOT is the project's flow folder.
 proc eco_setting {name part_name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $::env($part_name)}]
@@ -103,6 +103,12 @@ report_worst_slack -max
 
 # Insert hold buffers
 repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN PART_ECO_HOLD_MARGIN] -match_cell_footprint -verbose
+
+# Diodes beside the blocks' pins on the nets that the repairs made (flow/macro_diodes.tcl)
+# A hold or slew buffer that takes a block's input, or a gate on a block's output, makes a new
+# net without the diode that the global-route stage put there.
+source $::env(FLOW_ROOT)/macro_diodes.tcl
+macro_diodes eco_antenna [eco_setting ECO_MACRO_GAP PART_MACRO_HALO]
 
 # Legalize the new and resized cells only
 set locked {}

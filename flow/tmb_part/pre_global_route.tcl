@@ -34,6 +34,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "pre_global_route: $diodes input diodes"
 
+# Diodes beside the memories' inputs and on the gates that their outputs drive (flow/macro_diodes.tcl)
+source $::env(FLOW_ROOT)/macro_diodes.tcl
+macro_diodes antenna $::env(PART_MACRO_HALO)
+
 # Legalize and tie supplies
 detailed_placement
 check_placement -verbose

@@ -116,6 +116,9 @@ export ECO_EDIT_TCL = $(TOP_FLOW)/eco_edits.tcl
 # flip-flops see more than 0.19 ns (about 120 ps typical) get the next drive up.
 export ECO_LEAF_SLEW = 0.19
 export ECO_FILL_CELLS = $(FILL_CELLS)
+# The stage's diodes beside partition inputs go in the row just outside the partition, which has
+# no halo at the top (flow/macro_diodes.tcl)
+export ECO_MACRO_GAP = 0
 
 # Final GDS with the partition
 # The partition GDS already holds the memories. Reading their GDS again would
