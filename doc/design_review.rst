@@ -398,7 +398,8 @@ layout of run ``tree_revision_1``.
      - Every reader of the flow's extraction (ECO stage, partition views,
        stage and clock reports) takes it with sign-off's capacitance for its
        corner (``flow/corner_rc.tcl``); the ECO stage repairs setup below
-       0.1 ns before hold.
+       its margin (0.3 ns at both levels) before hold, and by sizing after
+       it.
      - The enable path on ``tree_revision_1``'s routed top: +0.240 ns on the
        flow's SPEF, -0.077 ns on sign-off's, whose body is the same. The
        rerun ECO stage (trial ``eco1``) then read -0.03 ns and repaired to

@@ -400,8 +400,9 @@ the partition's views and the flow's reports read the extraction with the
 sign-off corners' wire capacitance (1.12 times nominal at the slow corner,
 0.88 times at the fast one); read at nominal capacitance, the flow had seen
 setup too well at the slow corner and hold too well at the fast one. The ECO
-stage also repairs setup, below 0.1 ns in the partition and 0.3 ns at the
-top, where the reroute after its edits cost up to 0.16 ns.
+stage also repairs setup below 0.3 ns at both levels, before its hold repair
+and again after it by sizing alone, since the reroute after its edits cost up
+to 0.16 ns at the top and at least 0.15 ns in the partition.
 
 Idle power
 ~~~~~~~~~~

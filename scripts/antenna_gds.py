@@ -82,15 +82,33 @@ def read_markers(report):
     return names, markers
 
 
-def where(values):
-    """Centre of a marker's first polygon or box, in um."""
-    for value in values:
-        numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", value.split(":", 1)[-1])]
-        if value.startswith(("polygon", "box")) and len(numbers) >= 4:
-            xs = numbers[0::2]
-            ys = numbers[1::2]
-            return f"({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f}) um"
-    return "(no shape)"
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2",
+          "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+
+
+def gate_markers(markers):
+    """Markers grouped by gate shape: where, the first rule that fails and the worst cumulative ratio."""
+    gates = {}
+    for category, items in markers.items():
+        layer = category.split("_", 1)[-1]
+        rank = LAYERS.index(layer) if layer in LAYERS else len(LAYERS)
+        for values in items:
+            shape = next((value for value in values if value.startswith(("polygon", "box"))), None)
+            if shape is None:
+                fail(f"a marker of {category} has no shape")
+            numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", shape.split(":", 1)[1])]
+            xs, ys = numbers[0::2], numbers[1::2]
+            ratios = []
+            for value in values:
+                match = re.match(r"\[#(sum_\w+|m1_ratio)\] float: (\S+)", value)
+                if match:
+                    ratios.append(float(match.group(2)))
+            key = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+            first, worst = gates.get(key, (None, 0.0))
+            if first is None or rank < first[0]:
+                first = (rank, category)
+            gates[key] = (first, max([worst] + ratios))
+    return gates
 
 
 def main():
@@ -133,13 +151,13 @@ def main():
     total = sum(len(items) for items in markers.values())
     print(f"antenna_gds: {args.gds}, cell {args.top}: {len(names)} rules, {total} markers")
     for name in names:
-        found = markers.get(name, [])
-        if found:
-            print(f"antenna_gds:   {name}: {len(found)}")
-            for values in found[:20]:
-                print(f"antenna_gds:     at {where(values)}")
+        if markers.get(name):
+            print(f"antenna_gds:   {name}: {len(markers[name])}")
+    gates = gate_markers(markers)
+    for (x, y), (first, worst) in sorted(gates.items(), key=lambda entry: -entry[1][1]):
+        print(f"antenna_gds:   gate at ({x:.2f}, {y:.2f}) um: first {first[1]}, worst cumulative ratio {worst:.1f}")
     if total:
-        fail(f"{total} antenna markers on {args.top}")
+        fail(f"{total} antenna markers on {len(gates)} gate shapes of {args.top}")
     print(f"antenna_gds: pass, no antenna marker on {args.top}")
 
 

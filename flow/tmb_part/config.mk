@@ -118,7 +118,10 @@ export PART_ECO_HOLD_MARGIN = 0.12
 # this stage had left unsplit below 0.53 ns, at least 15% above its figure, so inputs over
 # 0.48 ns are split.
 export PART_ECO_MACRO_SLEW = 0.48
-# Setup is repaired below this slack, on sign-off's slow-corner capacitance (flow/corner_rc.tcl);
-# the reroute after the repair moved the top's worst enable path by 0.06 ns (run tree_revision_1).
-export PART_ECO_SETUP_MARGIN = 0.1
+# Setup is repaired below this slack, on sign-off's slow-corner capacitance (flow/corner_rc.tcl),
+# before and after the hold buffers. The reroute that follows moved the top's worst enable path
+# by 0.06 ns (run tree_revision_1), and the partition's path from cfg_wr to the root-gate enable
+# flop by at least 0.15 ns (this stage's worst setup +0.13 ns after hold repair, sign-off -0.022
+# ns, run antenna_1, first pass), so the margin is the top's 0.3 ns.
+export PART_ECO_SETUP_MARGIN = 0.3
 export PART_FILL_CELLS = $(FILL_CELLS)
