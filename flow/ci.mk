@@ -123,7 +123,9 @@ signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 # Order between the steps
 step-part-views: step-part-final
 step-part-signoff step-top-final: step-part-views
-step-check-utilization step-check-scan-part step-check-antenna-part: step-part-final
+step-check-utilization step-check-scan-part: step-part-final
+# After the views, so that the top's flow, earlier in the list, takes the first free job
+step-check-antenna-part: step-part-views
 step-top-signoff: step-top-final step-part-signoff
 step-top-checks step-check-scan-top step-check-xprop step-check-antenna-top: step-top-final
 step-check-flat-timing: step-top-signoff step-part-signoff

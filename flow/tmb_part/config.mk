@@ -124,4 +124,8 @@ export PART_ECO_MACRO_SLEW = 0.48
 # flop by at least 0.15 ns (this stage's worst setup +0.13 ns after hold repair, sign-off -0.022
 # ns, run antenna_1, first pass), so the margin is the top's 0.3 ns.
 export PART_ECO_SETUP_MARGIN = 0.3
+# Antenna repair within a margin of the limit (eco_hold.tcl): none here, since the kit's rule on the
+# partition's GDS, with the memories inside, found no net over the limit in either pass of run
+# antenna_1; the top uses 10%.
+export PART_ECO_ANTENNA_MARGIN = 0
 export PART_FILL_CELLS = $(FILL_CELLS)

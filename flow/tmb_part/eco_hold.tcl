@@ -1,8 +1,9 @@
 # Hold repair on the extracted layout
 #
 # Both levels run this stage. The partition names its settings PART_*; the top sets ECO_SDC,
-# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_FILL_CELLS, ECO_MACRO_GAP, ECO_EDIT_TCL (a script of edits) and
-# ECO_SETUP_FREE (ports whose paths are timed for hold only). FLOW_ROOT is the project's flow folder.
+# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN, ECO_FILL_CELLS, ECO_MACRO_GAP, ECO_ANTENNA_MARGIN,
+# ECO_EDIT_TCL (a script of edits) and ECO_SETUP_FREE (ports whose paths are timed for hold
+# only). FLOW_ROOT is the project's flow folder.
 proc eco_setting {name part_name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $::env($part_name)}]
 }
@@ -155,7 +156,14 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64
 
 # Repair antennas on the new wires, round after round, and stop on any left
 # One round left a hold buffer's input at a ratio of 462 against 200 (run tree_revision_1), and
-# the stage went on without a word.
+# the stage went on without a word. A first round takes every net within ECO_ANTENNA_MARGIN
+# percent of the limit, since the kit's rule, which reads the drawn metal, can find a net just
+# over the limit where check_antennas finds it just under.
+set antenna_margin [eco_setting ECO_ANTENNA_MARGIN PART_ECO_ANTENNA_MARGIN]
+if {$antenna_margin > 0} {
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
   repair_antennas

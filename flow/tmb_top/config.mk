@@ -119,6 +119,10 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 # The stage's diodes beside partition inputs go in the row just outside the partition, which has
 # no halo at the top (flow/macro_diodes.tcl)
 export ECO_MACRO_GAP = 0
+# The kit's antenna rule on the top's GDS read one net at 200.2 against 200 (a buffer's input in
+# the channel between partitions 1 and 2, run antenna_1, first pass) that check_antennas had
+# passed, so the stage also repairs every net within 10% of the limit.
+export ECO_ANTENNA_MARGIN = 10
 
 # Final GDS with the partition
 # The partition GDS already holds the memories. Reading their GDS again would
