@@ -6,14 +6,14 @@ TOP_SYNTH = $(CURDIR)/build/top/results/ihp-sg13g2/tmb_top/base/1_2_yosys.v
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-stages ci-model ci-function ci-bench ci-part-place ci-part-layout ci-early ci-floorplan sky130-synth sky130-sta
-.PHONY: ci-bench-both ci-bench-random ci-bench-fail
+.PHONY: ci-bench-both ci-bench-random ci-bench-fail ci-antenna
 
 # Independent stages run side by side, each stage's output kept together
 ci:
 	$(MAKE) --no-print-directory -j5 -O ci-stages
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
-ci-stages: ci-model ci-function ci-bench ci-part-place ci-part-layout ci-floorplan ci-early
+ci-stages: ci-model ci-function ci-bench ci-part-place ci-part-layout ci-floorplan ci-early ci-antenna
 
 # Model self-test and the committed cases against a fresh generation
 ci-model:
@@ -52,6 +52,12 @@ ci-bench-fail: ci-bench-both
 	@echo "ci: the bench script must fail on a run that fails"
 	! SKIP_BUILD=1 BENCH_WORK=$(CI_OUT)/bench scripts/run_bench.sh ihp "+test=no_such_test" > $(CI_OUT)/bench_fail.log 2>&1
 	grep "some runs fail" $(CI_OUT)/bench_fail.log
+
+# The GDS antenna check on three small layouts of its own test: it must fail on a gate with no
+# diode and on one whose diode joins only above the long wire, and pass when the diode joins on Metal1
+ci-antenna:
+	@echo "ci: GDS antenna check on its test layouts"
+	python3 scripts/antenna_gds_test.py $(CI_OUT)/antenna_test
 
 # Partition through placement, one ORFS stage at a time
 ci-part-place:

@@ -126,6 +126,7 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make part-clock-power`, `make top-clock-power` | Tree power of a stage with every gate open, typical corner, placement parasitics (an estimate for comparing trees) |
 | `make clock-power` | Clock power by part of the tree at both levels in IDLE, SOUND and at full load, from the idle-power check's sessions (estimate) |
 | `make hold-gap` | Hold lost from global route, and from the ECO stage's extraction, to sign-off's extraction at each level, endpoint by endpoint |
+| `make check-antenna-part`, `make check-antenna-top` | The kit's antenna rule on each level's GDS, with the metal and gates inside the memories and partitions, a driver or diode counted only from the metal layer that joins it (`scripts/antenna_gds.py`; about 5 min for the partition and 18 min for the top at 4 threads) |
 | `make top-fault-netlist` | Top synthesis linked and written as the final database, which sign-off's planted crossings fault builds in its copy of the project |
 
 `build/` holds every generated file and is never committed.
