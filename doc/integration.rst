@@ -246,6 +246,19 @@ SDC                 ``func`` and ``shift`` of each level at   Plain SDC of the c
                     slow, typical and fast                    signed off with, one file per corner
 =================== ========================================= ===================================================
 
+Antennas: the GDS of each level meets the kit's antenna rule with the wires
+and gates inside the memories and partitions counted, and a driver or diode
+counted only from the metal layer that joins it (``make check-antenna-part``
+and ``make check-antenna-top``). The LEF abstracts carry no antenna areas.
+Each partition input has a diode beside its pin inside the partition and
+another beside it at the top; each memory input that logic drives has one
+beside it in the partition, and each tied memory input its own tie cell. The
+inputs of ``tmb_top`` have none: in run ``antenna_1``, 448 of its 466 inputs
+drive one delay cell (``sg13g2_dlygate4sd3_1``), 15 an input buffer, and 8
+carry a diode of the flow's own antenna repair. A chip-level wire to one of
+them is checked only on the chip's GDS; put a diode beside each such pin, or
+check the chip with the same rule.
+
 There is no Liberty model of ``tmb_top``. Time it from its netlist and SPEF,
 with the partition's Liberty in place of each partition. Use the netlist with
 physical cells for this, because the extracted nets reach the antenna diodes,

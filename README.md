@@ -4,7 +4,7 @@ This block estimates the channel of a G.hn powerline link over 2,048 carriers in
 
 ![Routed top level: four partitions in a row between the south and north strips](doc/images/tmb_top_routed.png)
 
-The picture shows the routed top level of release 1.2 (run `release_1_2`), made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the placed top and the placed and routed partition of the same run (`make part-image PART_STAGE=3_place` and `6_final`).
+The picture shows the routed top level of run `antenna_1` (commit `4f001fc`), made by `make top-image` and reduced for this page by `make doc-images`. `doc/images/` also holds the placed top and the placed and routed partition of the same run (`make part-image PART_STAGE=3_place` and `6_final`).
 
 ## Releases
 
@@ -17,40 +17,41 @@ The picture shows the routed top level of release 1.2 (run `release_1_2`), made 
 
 To build a release: clone the project next to its own checkout (so that sign-off finds the locked limits beside it and compares `lock`), check out the release's commit, link `build` to an empty folder, and run `make signoff`; then `signoff run signoff/tmb_part.toml --release --out build/signoff_release/tmb_part` and `signoff run signoff/tmb_top.toml --release -D variant=base --out build/signoff_release/tmb_top`. For example, `git clone <project> tmb-1.2 && cd tmb-1.2 && git checkout 003dcad && ln -s /var/cache/tmb-1.2 build && make signoff`. Releases 1.0, 1.0.1 and 1.1 build the same way from their commits; their records stay as they were written.
 
-Release 1.2 was built in one clone: the partition at `9edae55` (release 1.1's inputs), then `make signoff` at `de16cd9`, moved to `003dcad` during the top's flow (that commit adds testbench checks only, which the layout does not read). The partition's and the sky130 reference's sign-offs were run again at `003dcad` for the new bench checks. That partition run emptied its output folder while the top's sign-off was reading it, so the top's `drc`, `lvs` and `levels` found no clean run of the partition and failed, and `make signoff` ended with `top-signoff` FAIL. The top's sign-off was run again on the same layout and gave SIGNOFF PASS with 31 checks; both levels then passed with `--release` (`runs/release_1_2.rst`, How it ran). Release 1.1's record tells how it was built in two passes. Main after `003dcad` changes only records and documents.
+Release 1.2 was built in one clone: the partition at `9edae55` (release 1.1's inputs), then `make signoff` at `de16cd9`, moved to `003dcad` during the top's flow (that commit adds testbench checks only, which the layout does not read). The partition's and the sky130 reference's sign-offs were run again at `003dcad` for the new bench checks. That partition run emptied its output folder while the top's sign-off was reading it, so the top's `drc`, `lvs` and `levels` found no clean run of the partition and failed, and `make signoff` ended with `top-signoff` FAIL. The top's sign-off was run again on the same layout and gave SIGNOFF PASS with 31 checks; both levels then passed with `--release` (`runs/release_1_2.rst`, How it ran). Release 1.1's record tells how it was built in two passes. Main after `003dcad` adds antenna diodes beside the memories' pins, a sizing pass and an antenna margin in the ECO stage, and a check of the kit's antenna rule on each level's GDS (commits `e9f3c99` to `4f001fc`). Run `antenna_1` laid both levels out again from those commits and signed them off (`runs/antenna_1.rst`); it is not a release, and `signoff run --release` was not run on it.
 
 ## Targets and results
 
-The figures come from run `release_1_2` at commit `003dcad`, except where a row names another run. `runs/runs.csv` lists every run, and `runs/*.rst` holds a record of each one that decided something. Figures marked as estimates rest on an abstract, a netlist without wires, a typical-only SRAM view or propagated activity.
+The figures come from run `antenna_1` (layout inputs at commit `4f001fc`), except where a row names another run; rows of `release_1_2` were not measured again. `runs/runs.csv` lists every run, and `runs/*.rst` holds a record of each one that decided something. Figures marked as estimates rest on an abstract, a netlist without wires, a typical-only SRAM view or propagated activity.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | `release_1_2` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks with `--release` | `release_1_2` |
-| Partition setup, slow corner, `func` | 0 ns | +0.333 ns (sign-off, extracted) | `release_1_2` |
-| Partition hold, fast corner | 0 ns | +0.119 ns | `release_1_2` |
-| Top setup, slow corner, `func` | 0 ns | +0.470 ns (sign-off, extracted) | `release_1_2` |
-| Top hold, fast corner | 0 ns | +0.077 ns | `release_1_2` |
-| Top port skew, `clk`, slow | 0.5 ns | 0.433 ns | `release_1_2` |
-| Top clock-pin slew, typical | 150 ps | 107 ps | `release_1_2` |
-| Flat timing of both levels | 0 ns | setup +0.470 ns, hold +0.109 ns, every mode and corner, between registers and memories (`make check-flat-timing`) | `release_1_2` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--release` not run on this layout; release 1.2 passed it with 30) | `antenna_1` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--release` not run on this layout; release 1.2 passed it with 32) | `antenna_1` |
+| Partition setup, slow corner, `func` | 0 ns | +0.213 ns (sign-off, extracted) | `antenna_1` |
+| Partition hold, fast corner | 0 ns | +0.098 ns | `antenna_1` |
+| Top setup, slow corner, `func` | 0 ns | +0.568 ns (sign-off, extracted) | `antenna_1` |
+| Top hold, fast corner | 0 ns | +0.070 ns | `antenna_1` |
+| Top port skew, `clk`, slow | 0.5 ns | 0.452 ns | `antenna_1` |
+| Top clock-pin slew, typical | 150 ps | 112 ps | `antenna_1` |
+| Flat timing of both levels | 0 ns | setup +0.740 ns, hold +0.094 ns, every mode and corner, between registers and memories (`make check-flat-timing`) | `antenna_1` |
 | Cycles per sounding symbol | at most 256 | 256 | sign-off bench, `+test=workload` |
 | Last sounding beat to last tone-map beat, `tm_ready` high | at most 2,500 cycles | 1,092 | sign-off bench, `+test=workload` |
-| Both memory mappings, same cycle counts | identical | identical (sign-off's bench at each level) | `release_1_2` |
-| Partition utilization | 54% | 52.7% at the final layout (293,817 um2 of cells) | `release_1_2` |
-| Partition outline (goal) | at most 1,365,000 um2 | 905.28 x 1,462.86 um, 1,324,298 um2 | `release_1_2` |
-| Top outline (goal) | at most 7,020,000 um2 | 3,745.92 x 1,871.10 um, 7,008,991 um2 | `release_1_2` |
-| Channels between partitions | at most 30 um | 29.76 um | `release_1_2`, `scripts/check_channels.py` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `release_1_2`, `scripts/check_tm2.py` |
-| Mutants caught by sign-off's testbench | 85% of the 30 drawn, 70% of the 20 in control logic | top 26 of 30 and 18 of 20, partition 29 of 30 and 20 of 20; survivors traced in `runs/mutants_3.rst` | `release_1_2` |
-| Planted faults caught by sign-off | every [[fault]] | 1 of 1: the `hclk` synchronizer cleared by `rst_n` fails `crossings` | `release_1_2` |
-| Scan shift | every chain | 19 chains of the top and 4 of the partition shift through | `release_1_2` |
-| Idle power against full load | within 15% | 6.8% in IDLE, 7.2% in SOUND without traffic: 3.54 and 3.76 mW against 52.2 mW, typical corner (estimate; 6.9% and 7.3% in release 1.1) | `release_1_2` |
-| Power on the workload, typical | recorded | partition 5.43 mW; top with its four partitions 27.8 mW | `release_1_2` |
-| IR drop, top | recorded | 0.54 mV (0.05%) | `release_1_2` |
-| Partition cells (ceiling 32,000) | about 16,000 | 14,032 at synthesis | `release_1_2` |
-| Top cells, own logic (ceiling 18,000) | about 9,000 | 9,905 at synthesis | `release_1_2` |
-| sky130 reference at 80 MHz (ss, 1.60 V, 100 C) | recorded | 48,039 cells, setup WNS -0.804 ns (estimate) | `sky130_synth_2`, again in `release_1_2` |
+| Both memory mappings, same cycle counts | identical | identical (sign-off's bench at each level) | `antenna_1` |
+| Partition utilization | 54% | 52.8% at the final layout (294,147 um2 of cells; fill and diodes excluded) | `antenna_1` |
+| Partition outline (goal) | at most 1,365,000 um2 | 905.28 x 1,462.86 um, 1,324,298 um2 | `antenna_1` |
+| Top outline (goal) | at most 7,020,000 um2 | 3,745.92 x 1,871.10 um, 7,008,991 um2 | `antenna_1` |
+| Channels between partitions | at most 30 um | 29.76 um | `antenna_1`, `scripts/check_channels.py` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | widest line 4.8 um, rule never applies | `antenna_1`, `scripts/check_tm2.py` |
+| Antenna rule on the GDS, with the metal and gates inside the memories and partitions | no ratio over 200 | no marker at either level; release 1.2's partition flow, built again: 8 memory inputs over the limit, worst 260.4 (`runs/antenna_1.rst`) | `antenna_1`, `scripts/antenna_gds.py` |
+| Mutants caught by sign-off's testbench | 85% of the 30 drawn, 70% of the 20 in control logic | top 26 of 30 and 18 of 20, partition 29 of 30 and 20 of 20; survivors traced in `runs/mutants_3.rst` | `antenna_1` |
+| Planted faults caught by sign-off | every [[fault]] | 1 of 1: the `hclk` synchronizer cleared by `rst_n` fails `crossings` | `antenna_1` |
+| Scan shift | every chain | 19 chains of the top and 4 of the partition shift through | `antenna_1` |
+| Idle power against full load | within 15% | 6.7% in IDLE, 7.2% in SOUND without traffic: 3.53 and 3.75 mW against 52.3 mW, typical corner (estimate; 6.8% and 7.2% in release 1.2) | `antenna_1` |
+| Power on the workload, typical | recorded | partition 5.44 mW; top with its four partitions 27.8 mW | `antenna_1` |
+| IR drop, top | recorded | 0.45 mV (0.04%) | `antenna_1` |
+| Partition cells (ceiling 32,000) | about 16,000 | 14,032 at synthesis | `antenna_1` |
+| Top cells, own logic (ceiling 18,000) | about 9,000 | 9,905 at synthesis | `antenna_1` |
+| sky130 reference at 80 MHz (ss, 1.60 V, 100 C) | recorded | 48,039 cells, setup WNS -0.804 ns (estimate) | `sky130_synth_2`, again in `antenna_1` |
 
 ## Release 1.2 (top-level RTL faults)
 
@@ -89,10 +90,11 @@ What changed: the partition's pin feeds the root gate at once and a buffered lin
 
 Closed:
 
+- Antennas inside the memories: every memory input that logic drives has a diode beside it, every gate on a memory output has one, and the ECO stage adds them again on the nets that its repairs make (`flow/macro_diodes.tcl`). The kit's antenna rule on each level's GDS, with the metal and gates inside the memories and partitions and a driver or diode counted only from the metal layer that joins it, finds no net over the limit at either level (`make check-antenna-part`, `make check-antenna-top`, run `antenna_1`). On release 1.2's partition, built again, it found eight memory inputs over the limit, the worst at 260.4 against 200 on Metal3. Both levels of `antenna_1` gave SIGNOFF PASS (29 and 31 checks) and every project check passed (below).
 - Release 1.2 is signed off at both levels with the locked limits compared, and `signoff run --release` passed on both (30 and 32 checks); every project check passed: utilization, scan shift at both levels, four-state reset, TM2.bR, channels, flat timing, idle power, hand-off views with their plain SDC, and their check. No pending row is open.
 - The spurious interrupt, the late slot after each zero crossing and the unsynchronized core reset on the AHB side are mended in the RTL, with tests that fail before the mends and pass after them (Release 1.2 above). The sign-off configuration's [[crossing]] reasons and the plan's crossing table describe the mended RTL.
-- Clock power recovery of release 1.1: the standard-cell clock power at full load and the standard-cell power in IDLE are below their targets, and the partition's skew is no wider than in release 1.0.1 (table above; release 1.2's partition layout is release 1.1's).
-- Hold margins: the ECO stage, which makes the last hold repair at both levels, times the layout as sign-off does. On release 1.2 the near-critical endpoints lost at most 0.105 ns in the partition and 0.056 ns at the top from that stage's extraction to sign-off's, against the stage's 0.12 ns margin (`make hold-gap`, `runs/release_1_2.rst`).
+- Clock power recovery of release 1.1: the standard-cell clock power at full load and the standard-cell power in IDLE are below their targets (15.5 mW and 3.53 mW in `antenna_1`, estimates), and release 1.1's and 1.2's partition skew was no wider than release 1.0.1's (table above).
+- Hold margins: the ECO stage, which makes the last hold repair at both levels, times the layout as sign-off does. On `antenna_1` the near-critical endpoints lost at most 0.118 ns in the partition (bank 1 `A_DIN[5]`) and 0.061 ns at the top from that stage's extraction to sign-off's, against the stage's 0.12 ns margin, which leaves the partition 0.002 ns to spare (`make hold-gap`, `runs/antenna_1.rst`; 0.105 and 0.056 ns on release 1.2).
 - Releases 1.0, 1.0.1 and 1.1 are recorded as they were and build from their commits.
 - Every survivor of the release 1.0 mutant check was traced to the ports (`runs/mutants_3.rst`). Mutants 1 and 4 are equivalent by sign-off's own proof on the sky130 mapping, and 25, 94 and 107 by written reasons. Checks bound inside the design, which `scripts/run_bench.sh` compiles, catch 8, 22 and 25, each shown failing on its planted mutant. Release 1.2 draws the same mutants and leaves the same survivors.
 - The hand-off SDC is plain SDC, one file for each level, mode and corner. `make check-handoff` times both levels from the hand-off files alone and fails on an SDC with a `source` line, a procedure or a variable.
@@ -100,12 +102,16 @@ Closed:
 
 Open:
 
-- The partition's insertion delay at the slow corner is 2.032 ns (mean) and 2.375 ns (max), against the planned 1.5 ns. It was missed after the recorded attempts of `runs/part_cts_3.rst` (x1 to x9) and two full builds; the best figure is 1.970 ns mean in `tree_revision_1` (read at nominal capacitance). What limits it is the tree builder's structure: a tree rooted at the middle of the partition with about seven levels of `buf_8` at 190 um to the far registers, after the root gate (0.26 ns) and its `buf_16` (0.46 ns). A spine up the logic column would be needed. The top's own register tree is longer than the partitions' in any case, so the trunk to the partitions is delayed to match.
+- Sign-off's `antenna` check reads the routed wires with `check_antennas`, which sees neither the wires nor the gates inside the memories and partitions, so it passed release 1.2's partition with eight memory inputs over the limit. This stays in `signoff/pending` as a limit of the tool (`antenna_inside_blocks`), and the project's GDS check (`scripts/antenna_gds.py`, tested in CI on three layouts of its own) stands in for that part of the rule. It is not one of the checks that the requirements list beside sign-off.
+- The inputs of `tmb_top` have no diode and its LEF abstract carries no antenna areas, so a chip-level wire to one of them is checked only on the chip's GDS; the integration notes (Hand-off views) say so. The top was not laid out again for this.
+- The partition's skew at the slow corner is 0.637 ns in `antenna_1` (`make part-clock`), wider than release 1.0.1's 0.595 ns, which release 1.1 took as its aim and met with 0.592 ns. The tree is built as before; the routed layout moved the latest register, `u_config.addr_q[0]`, from 2.375 to 2.414 ns and the earliest from 1.783 to 1.777 ns. It is not a sign-off limit (port skew 0.394 ns against 0.5 ns) and was not worked on.
+- `antenna_1` is not a release: `signoff run --release` was not run on it, and its partition was first built stage by stage, then taken up to date by `make signoff` in the same build folder (`runs/antenna_1.rst`, How it ran).
+- The partition's insertion delay at the slow corner is 2.020 ns (mean) and 2.414 ns (max) in `antenna_1` (2.032 and 2.375 ns in release 1.2), against the planned 1.5 ns. It was missed after the recorded attempts of `runs/part_cts_3.rst` (x1 to x9) and two full builds; the best figure is 1.970 ns mean in `tree_revision_1` (read at nominal capacitance). What limits it is the tree builder's structure: a tree rooted at the middle of the partition with about seven levels of `buf_8` at 190 um to the far registers, after the root gate (0.26 ns) and its `buf_16` (0.46 ns). A spine up the logic column would be needed. The top's own register tree is longer than the partitions' in any case, so the trunk to the partitions is delayed to match.
 - The sky130 reference is synthesized only, as the requirements ask, so its sign-off is PARTIAL by design (design, size, bench, coverage and mutants pass).
 - Sign-off's own mutant check, whose testbench may not look inside the design, still counts 1, 4, 22, 25, 94 and 107 as survivors at the top (26 of 30 and 18 of 20 caught) and 8 at the partition (29 of 30). Both levels pass the bar. Mutants 25, 94 and 107 are equivalent at the ports by reasoning, not by a formal proof. The partition's `test_mode` port is unread and listed under [[allow]].
 - No simulation shows the core-reset fault on the AHB side, so its mend rests on the crossings check and the RTL. The read-data part of it is not visible to the crossings check, which takes the read data as qualified by the acknowledge whatever clears it.
 - The new `+test=ahb` interrupt check missed the old pulse in one of its eight phase repeats and in its single first write, because a one-cycle `clk` pulse can fall between two `hclk` edges; the other seven repeats caught it.
-- The flow's placement, tree and global-route stages still estimate wires at nominal capacitance; only readers of the extraction take sign-off's corners. The ECO stage's setup margin at the top (0.3 ns) covers the reroute after its edits.
+- The flow's placement, tree and global-route stages still estimate wires at nominal capacitance; only readers of the extraction take sign-off's corners. The ECO stage's setup margin (0.3 ns at both levels) covers the reroute after its edits; in the partition that reroute cost the path from `cfg_wr` to the root-gate enable flop at least 0.15 ns (`runs/antenna_1.rst`).
 - Release 1.2's `make signoff` ended with `top-signoff` FAIL, because a re-run of the partition's sign-off emptied the folder that the top's `drc`, `lvs` and `levels` read; the top's sign-off passed when run again on the same layout (Releases above). `make clock-power` was not run on release 1.2.
 
 ## Building
@@ -114,11 +120,11 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by CI: model self-test, sign-off function checks of every level, the bench script's own runs and random starts, the partition through placement, its floorplan and scan check, and early sign-off of every level |
+| `make ci` | The test command, run by CI: model self-test, sign-off function checks of every level, the bench script's own runs and random starts, the partition through placement, its floorplan and scan check, early sign-off of every level, and the GDS antenna check on three layouts of its own test |
 | `make part-place` | Partition through detailed placement, `build/part` |
 | `make top-place` | Top level through detailed placement, `build/top` |
 | `make part-final`, `make top-final` | Routed GDS of each level |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each and the project's own checks, steps side by side with a status each in `build/signoff_steps` (3 h 23 min in `release_1_0_1` beside a CI run and the release runs; 2 h 4 min in `release_1_2` after the partition's 38-min flow, its idle-power check taking 39 min with both models built) |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each and the project's own checks, steps side by side with a status each in `build/signoff_steps` (3 h 23 min in `release_1_0_1` beside a CI run and the release runs; 2 h 4 min in `release_1_2` after the partition's 38-min flow, its idle-power check taking 39 min with both models built; 1 h 44 min in `antenna_1` with the partition's layout up to date and the top from synthesis) |
 | `make sky130-sta` | sky130 reference synthesis and timing, `build/sky130` |
 | `scripts/run_bench.sh both` | Testbench on both memory mappings, with the cycle counts compared; `random` runs it from ten random starts |
 | `make handoff`, `make check-handoff` | Hand-off views in `build/handoff` with a manifest, and their check against sign-off |
@@ -126,7 +132,7 @@ You need the tools installed on the build machine: OpenROAD and OpenROAD-flow-sc
 | `make part-clock-power`, `make top-clock-power` | Tree power of a stage with every gate open, typical corner, placement parasitics (an estimate for comparing trees) |
 | `make clock-power` | Clock power by part of the tree at both levels in IDLE, SOUND and at full load, from the idle-power check's sessions (estimate) |
 | `make hold-gap` | Hold lost from global route, and from the ECO stage's extraction, to sign-off's extraction at each level, endpoint by endpoint |
-| `make check-antenna-part`, `make check-antenna-top` | The kit's antenna rule on each level's GDS, with the metal and gates inside the memories and partitions, a driver or diode counted only from the metal layer that joins it (`scripts/antenna_gds.py`; about 5 min for the partition and 18 min for the top at 4 threads) |
+| `make check-antenna-part`, `make check-antenna-top` | The kit's antenna rule on each level's GDS, with the metal and gates inside the memories and partitions, a driver or diode counted only from the metal layer that joins it (`scripts/antenna_gds.py`; 5 to 7 min for the partition and 15 to 18 min for the top at 4 threads in `antenna_1`) |
 | `make top-fault-netlist` | Top synthesis linked and written as the final database, which sign-off's planted crossings fault builds in its copy of the project |
 
 `build/` holds every generated file and is never committed.
