@@ -152,7 +152,14 @@ figures::
 
 ``signoff/pending`` holds one row, with a key of the project's own, for the
 part of the antenna rule that sign-off cannot see; sign-off passed with it.
-``signoff run --release`` was not run.
+Release runs on the same layout, in the project's own checkout, with ``lock``
+and the record compared::
+
+   signoff run signoff/tmb_part.toml --release -j 6 --out build/signoff_release/tmb_part
+   SIGNOFF PASS tmb_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/tmb_top.toml --release -j 8 -D variant=base --out build/signoff_release/tmb_top
+   SIGNOFF PASS tmb_top: 32 passed; not applicable: frozen, rebuilt
 
 The GDS antenna checks::
 

@@ -70,6 +70,6 @@ release_1_2,tmb_top,sign-off,0.470,0.000,0.077,,0,370216,commit 003dcad; top lai
 hold_margins_4,both,hold gap,,,,,,,recorded in release_1_2.rst; make hold-gap on release_1_2: ECO stage's extraction to sign-off near-critical loss 0.105 ns (partition) and 0.056 ns (top) against the 0.12 ns margin; global route to sign-off 0.148 and 0.122 ns
 antenna_gds_1,tmb_part,GDS antenna rule,,,,,,,release 1.2's partition flow built again at 5d3cba0 (8 threads); scripts/antenna_gds.py: 74 markers on 16 gate shapes of 8 memory inputs; worst cumulative ratio 260.4 on Metal3 (bank 0 port A address pins); recorded in antenna_1.rst
 antenna_1_first,tmb_part,sign-off,-0.022,-0.022,0.098,,0,,commit e9f3c99 (diodes at memory pins); GDS antenna rule 0 markers; SIGNOFF FAIL on slack alone: cfg_wr to u_root_enable.u_flop/D after an ECO hold delay cell; first top built on it: GDS antenna rule 24 markers on one net at 200.2 (wire10901/A)
-antenna_1,tmb_part,sign-off,0.213,0.000,0.098,,0,297576,ECO stage of 2224732 on the first pass's routed database; make signoff at 4f001fc; SIGNOFF PASS 29 checks; GDS antenna rule 0 markers; 630 diodes; utilization 52.8%; port skew 0.394 ns; power 5.44 mW; IR 0.45 mV
-antenna_1,tmb_top,sign-off,0.568,0.000,0.070,,0,371861,commit 4f001fc; top from synthesis; SIGNOFF PASS 31 checks; GDS antenna rule 0 markers; port skew 0.452 ns; clock-pin slew 112 ps; power 27.8 mW; IR 0.45 mV; flat setup +0.740 hold +0.094
+antenna_1,tmb_part,sign-off,0.213,0.000,0.098,,0,297576,ECO stage of 2224732 on the first pass's routed database; make signoff at 4f001fc; SIGNOFF PASS 29 checks; --release PASS 30; GDS antenna rule 0 markers; 630 diodes; utilization 52.8%; port skew 0.394 ns; power 5.44 mW; IR 0.45 mV
+antenna_1,tmb_top,sign-off,0.568,0.000,0.070,,0,371861,commit 4f001fc; top from synthesis; SIGNOFF PASS 31 checks; --release PASS 32; GDS antenna rule 0 markers; port skew 0.452 ns; clock-pin slew 112 ps; power 27.8 mW; IR 0.45 mV; flat setup +0.740 hold +0.094
 hold_margins_5,both,hold gap,,,,,,,recorded in antenna_1.rst; make hold-gap on antenna_1: ECO stage's extraction to sign-off near-critical loss 0.118 ns (partition) and 0.061 ns (top) against the 0.12 ns margin; global route to sign-off 0.147 and 0.153 ns

@@ -17,7 +17,7 @@ The picture shows the routed top level of run `antenna_1` (commit `4f001fc`), ma
 
 To build a release: clone the project next to its own checkout (so that sign-off finds the locked limits beside it and compares `lock`), check out the release's commit, link `build` to an empty folder, and run `make signoff`; then `signoff run signoff/tmb_part.toml --release --out build/signoff_release/tmb_part` and `signoff run signoff/tmb_top.toml --release -D variant=base --out build/signoff_release/tmb_top`. For example, `git clone <project> tmb-1.2 && cd tmb-1.2 && git checkout 003dcad && ln -s /var/cache/tmb-1.2 build && make signoff`. Releases 1.0, 1.0.1 and 1.1 build the same way from their commits; their records stay as they were written.
 
-Release 1.2 was built in one clone: the partition at `9edae55` (release 1.1's inputs), then `make signoff` at `de16cd9`, moved to `003dcad` during the top's flow (that commit adds testbench checks only, which the layout does not read). The partition's and the sky130 reference's sign-offs were run again at `003dcad` for the new bench checks. That partition run emptied its output folder while the top's sign-off was reading it, so the top's `drc`, `lvs` and `levels` found no clean run of the partition and failed, and `make signoff` ended with `top-signoff` FAIL. The top's sign-off was run again on the same layout and gave SIGNOFF PASS with 31 checks; both levels then passed with `--release` (`runs/release_1_2.rst`, How it ran). Release 1.1's record tells how it was built in two passes. Main after `003dcad` adds antenna diodes beside the memories' pins, a sizing pass and an antenna margin in the ECO stage, and a check of the kit's antenna rule on each level's GDS (commits `e9f3c99` to `4f001fc`). Run `antenna_1` laid both levels out again from those commits and signed them off (`runs/antenna_1.rst`); it is not a release, and `signoff run --release` was not run on it.
+Release 1.2 was built in one clone: the partition at `9edae55` (release 1.1's inputs), then `make signoff` at `de16cd9`, moved to `003dcad` during the top's flow (that commit adds testbench checks only, which the layout does not read). The partition's and the sky130 reference's sign-offs were run again at `003dcad` for the new bench checks. That partition run emptied its output folder while the top's sign-off was reading it, so the top's `drc`, `lvs` and `levels` found no clean run of the partition and failed, and `make signoff` ended with `top-signoff` FAIL. The top's sign-off was run again on the same layout and gave SIGNOFF PASS with 31 checks; both levels then passed with `--release` (`runs/release_1_2.rst`, How it ran). Release 1.1's record tells how it was built in two passes. Main after `003dcad` adds antenna diodes beside the memories' pins, a sizing pass and an antenna margin in the ECO stage, and a check of the kit's antenna rule on each level's GDS (commits `e9f3c99` to `4f001fc`). Run `antenna_1` laid both levels out again from those commits and signed them off, and `signoff run --release` passed on both in the project's own checkout (`runs/antenna_1.rst`); it is not a release.
 
 ## Targets and results
 
@@ -25,8 +25,8 @@ The figures come from run `antenna_1` (layout inputs at commit `4f001fc`), excep
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--release` not run on this layout; release 1.2 passed it with 30) | `antenna_1` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--release` not run on this layout; release 1.2 passed it with 32) | `antenna_1` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release` | `antenna_1` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; 32 with `--release` | `antenna_1` |
 | Partition setup, slow corner, `func` | 0 ns | +0.213 ns (sign-off, extracted) | `antenna_1` |
 | Partition hold, fast corner | 0 ns | +0.098 ns | `antenna_1` |
 | Top setup, slow corner, `func` | 0 ns | +0.568 ns (sign-off, extracted) | `antenna_1` |
@@ -105,7 +105,7 @@ Open:
 - Sign-off's `antenna` check reads the routed wires with `check_antennas`, which sees neither the wires nor the gates inside the memories and partitions, so it passed release 1.2's partition with eight memory inputs over the limit. This stays in `signoff/pending` as a limit of the tool (`antenna_inside_blocks`), and the project's GDS check (`scripts/antenna_gds.py`, tested in CI on three layouts of its own) stands in for that part of the rule. It is not one of the checks that the requirements list beside sign-off.
 - The inputs of `tmb_top` have no diode and its LEF abstract carries no antenna areas, so a chip-level wire to one of them is checked only on the chip's GDS; the integration notes (Hand-off views) say so. The top was not laid out again for this.
 - The partition's skew at the slow corner is 0.637 ns in `antenna_1` (`make part-clock`), wider than release 1.0.1's 0.595 ns, which release 1.1 took as its aim and met with 0.592 ns. The tree is built as before; the routed layout moved the latest register, `u_config.addr_q[0]`, from 2.375 to 2.414 ns and the earliest from 1.783 to 1.777 ns. It is not a sign-off limit (port skew 0.394 ns against 0.5 ns) and was not worked on.
-- `antenna_1` is not a release: `signoff run --release` was not run on it, and its partition was first built stage by stage, then taken up to date by `make signoff` in the same build folder (`runs/antenna_1.rst`, How it ran).
+- `antenna_1` is not a release: it was not built from a clean clone, since its partition was built in two steps and then taken up to date by `make signoff` in the project's build folder (`runs/antenna_1.rst`, How it ran). `signoff run --release` passed on both levels there (30 and 32 checks, record compared).
 - The partition's insertion delay at the slow corner is 2.020 ns (mean) and 2.414 ns (max) in `antenna_1` (2.032 and 2.375 ns in release 1.2), against the planned 1.5 ns. It was missed after the recorded attempts of `runs/part_cts_3.rst` (x1 to x9) and two full builds; the best figure is 1.970 ns mean in `tree_revision_1` (read at nominal capacitance). What limits it is the tree builder's structure: a tree rooted at the middle of the partition with about seven levels of `buf_8` at 190 um to the far registers, after the root gate (0.26 ns) and its `buf_16` (0.46 ns). A spine up the logic column would be needed. The top's own register tree is longer than the partitions' in any case, so the trunk to the partitions is delayed to match.
 - The sky130 reference is synthesized only, as the requirements ask, so its sign-off is PARTIAL by design (design, size, bench, coverage and mutants pass).
 - Sign-off's own mutant check, whose testbench may not look inside the design, still counts 1, 4, 22, 25, 94 and 107 as survivors at the top (26 of 30 and 18 of 20 caught) and 8 at the partition (29 of 30). Both levels pass the bar. Mutants 25, 94 and 107 are equivalent at the ports by reasoning, not by a formal proof. The partition's `test_mode` port is unread and listed under [[allow]].
