@@ -108,10 +108,9 @@ set hold_margin [eco_setting ECO_HOLD_MARGIN PART_ECO_HOLD_MARGIN]
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
 # Repair setup again, by sizing and pin swaps only
-# The hold repair accepts a buffer where a path's setup slack covers its hold deficit, which can
-# be much less than the buffer's delay at the slow corner: a 0.65 ns delay cell at cfg_wr took
-# the root-gate enable flop to -0.022 ns in sign-off. Sizing keeps the hold buffers in place, and
-# hold is then repaired once more without going below the setup margin.
+# The hold repair takes a buffer wherever a path's setup slack covers its hold deficit, which can
+# be far less than the buffer's delay at the slow corner. Sizing keeps the hold buffers in place,
+# and hold is then repaired once more without going below the setup margin.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint -verbose
